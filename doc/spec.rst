@@ -1,0 +1,196 @@
+Aconcagua-MLP tile specification
+================================
+
+The tile trains a two-layer perceptron with 64 inputs, 64 hidden units and 64
+outputs on batches of 32 samples. Its weights are BF16 and stay on the tile, and
+every tensor of a batch is held in ten single-port SRAMs, so nothing is spilled.
+A batch runs as six matrix passes on one engine of ``DOT_UNITS`` dot-product
+units (4, or 2 as the smaller build). The tile is a flat ASAP7 hard macro,
+``mlp_tile``, closed at 850 MHz at the slow corner (SS, 0.63 V, 100 C) with hold
+also met at the fast corner. The ports and registers are given in the interface
+document, which is part of this specification.
+
+The engine is a tiled matrix multiplier in the style of the tiled training
+accelerators described in *TransCODE: Co-Design of Transformers and Accelerators
+for Efficient Training and Inference*, section III-B, whose lanes feed a row of
+multipliers into an adder tree, as do the processing elements of *Design of
+Transformer Accelerator with Regular Compression Model and Flexible Architecture*
+(figure 7, the processing element, and figure 9, the adder unit). Unlike both,
+the tile prunes nothing.
+
+Function
+--------
+
+We write ``X`` for the features (64 x 32), ``W1`` and ``W2`` for the weights (64 x
+64, output row by input column), ``H = W1 X``, ``A = relu(H)`` rounded to BF16,
+``Y = W2 A``, ``dY`` for the error that the loss unit returns, and ``m`` for the
+mask ``A != 0``. The six passes of a batch run in this order:
+
+==== ====================== ===================== ================== =========== ======================
+Pass Result                 Broadcast word        Stationary chunk   Reduce over Result goes to
+==== ====================== ===================== ================== =========== ======================
+F1   ``H = W1 X``           X, sample-major       W1, row order      64 inputs   ReLU, A in both orders
+F2   ``Y = W2 A``           A, sample-major       W2, row order      64 hidden   BF16 to ``loss_out``
+G2   ``dW2 = dY A^T``       dY, feature-major     A, feature-major   32 samples  FP32 to ``opt_grad``
+EH   ``dH = (W2^T dY) m``   dY, sample-major      W2, column order   64 outputs  mask, dH over A
+G1   ``dW1 = dH X^T``       dH, feature-major     X, feature-major   32 samples  FP32 to ``opt_grad``
+EX   ``dX = W1^T dH``       dH, sample-major      W1, column order   64 hidden   BF16 to ``enc_err``
+==== ====================== ===================== ================== =========== ======================
+
+Each pass forms 64 x 64 x 32 = 131,072 products. A broadcast word is eight BF16
+values that reach every unit in the same cycle. A stationary chunk is eight BF16
+values that one unit holds for four cycles, so each unit multiplies its chunk by
+four broadcast words in turn and keeps four sums in flight, one in each of four
+accumulator slots. The next batch's features load during EX, once G1 has released
+the stored input.
+
+Arithmetic
+----------
+
+BF16 operands have a sign, an 8-bit exponent ``e`` with bias 127 and a 7-bit
+fraction ``f``. An operand with ``e = 0`` is zero, whatever its fraction, so
+subnormals flush to zero. ``e = 255`` with ``f = 0`` is an infinity, and ``e =
+255`` with ``f != 0`` is NaN. Any other operand is normal, with the 8-bit
+significand ``M = 128 + f`` and the value ``(-1)^sign * M * 2^(e - 134)``.
+
+**Products.** A product of two normal operands is exact. Its significand is ``P =
+Ma * Mb``, a 16-bit integer in ``[2^14, 2^16)``, and its exponent sum is ``E = ea
++ eb``, so its value is ``P * 2^(E - 268)``. A product with a zero operand and no
+infinity or NaN is zero and takes no part in the alignment.
+
+**Group sum.** Each cycle a unit sums one group of eight products. Let ``Emax`` be
+the largest exponent sum among the group's nonzero finite products. Each such
+product is aligned to ``Emax`` and truncated 32 bits below it::
+
+    T = floor(P * 2^18 / 2^(Emax - E))        (0 when Emax - E >= 34)
+
+so ``T`` counts units of ``2^(Emax - 286)``. The magnitudes are truncated and
+then signed, and the eight signed values are added exactly in fixed point into
+``S``, which fits in 38 bits. The group's value is ``G = S * 2^(Emax - 286)``,
+and zero when every product is zero. The order of the eight products does not
+matter, because the sum is exact.
+
+**Accumulation.** Each result starts from +0. Its groups are added in ascending
+reduction order (the group of inputs 0 to 7 first), and each addition
+``acc = round(acc + G)`` is rounded once to FP32, to nearest with ties to even, as
+if the exact sum were computed first. A rounded result below ``2^-126`` in
+magnitude becomes +0, and one of ``2^128`` or more becomes an infinity of its
+sign. An exact zero sum is +0, and the tile never produces -0.
+
+**Infinities and NaN.** A product is NaN if either operand is NaN or if it
+multiplies an infinity by zero. A product of an infinity and a nonzero operand is
+an infinity with the product's sign. A group is NaN if any product is NaN or if it
+holds infinities of both signs, and an infinity if it holds infinities of one sign.
+Adding a NaN, or infinities of opposite signs, gives NaN. Adding an infinity and a
+finite value gives the infinity. Every NaN that the tile produces is the quiet NaN
+``0x7FC00000`` in FP32 and ``0x7FC0`` in BF16.
+
+**Conversion to BF16.** F1, F2, EH and EX round their FP32 results to BF16, to
+nearest with ties to even on the upper 16 bits. A carry out of the largest finite
+value gives an infinity. NaN becomes ``0x7FC0``.
+
+**Activation stage.** In F1, ``A = relu(H)`` is +0 (``0x0000``) for ``H <= 0`` and
+for negative infinity, NaN for NaN, and the BF16 rounding of ``H`` otherwise. The
+mask is ``m = (A != 0x0000)``, so a stored BF16 value of zero is the only masked
+case. In EH, ``dH`` is the BF16 rounding of ``W2^T dY`` where the mask of the same
+element is 1, and +0 where it is 0. The mask is read back from the A store, which
+dH then overwrites.
+
+Memories and word layouts
+-------------------------
+
+============= ================================ ===== ==========================================
+Store         Macros                           Word  Layout
+============= ================================ ===== ==========================================
+Weight        4 x ``fakeram7_256x256``:        256 b Row order: word ``4r + q`` holds row ``r``,
+              W1 row, W1 column, W2 row,             columns ``16q`` to ``16q+15``. Column order:
+              W2 column                              word ``4c + q`` holds column ``c``, rows
+                                                     ``16q`` to ``16q+15``
+Activation    6 x ``fakeram_256x128``:         128 b Sample-major: word ``8s + b`` holds
+              X, A/dH, dY, each                      features ``8b`` to ``8b+7`` of sample ``s``.
+              sample-major and feature-major         Feature-major: word ``4f + p`` holds
+                                                     samples ``8p`` to ``8p+7`` of feature ``f``
+============= ================================ ===== ==========================================
+
+Element ``j`` of a word is in bits ``16j+15:16j``. Each macro sits behind its
+own wrapper (``sram_256x256``, ``sram_256x128``), whose clock is gated while the
+macro is idle. The macros have no write mask, so a weight word is written once,
+from two load beats, and the activation store writes whole words only.
+
+The A store holds ``A`` after F1 and is overwritten by ``dH`` in EH. In EH the
+mask of each 8 x 8 block is read from the A sample-major macro before the first
+dH word of that block is written.
+
+Engine and tiles
+----------------
+
+A result tile is ``DOT_UNITS`` rows by four columns. In F and E passes unit ``u``
+holds the stationary chunk of output row ``r0 + u`` and slot ``k`` sums for
+sample ``s0 + k``. A tile takes 32 cycles, eight chunks of four cycles, so a pass
+takes 128 tiles and 4,096 cycles with four units, or 8,192 with two. Tiles are
+issued in 8 x 8 output blocks, sample blocks outermost and row blocks next,
+matching the word order of the links. Inside a block the tiles visit samples 0 to
+3 for every row, and then samples 4 to 7, so that the output assembler can send
+four complete sample-major words after each half block.
+
+In G passes unit ``u`` holds a chunk of the activation tensor, which is the
+gradient column, and slot ``k`` sums for the error row in the broadcast word. A
+tile is four chunks of four cycles, 16 cycles, and a pass takes 256 tiles with
+four units. Tiles go row block outermost, in the gradient word order of the
+interface.
+
+The weight store reads one 256-bit word in every cycle of an F or E pass and
+hands one 128-bit half to one unit, so every word is read twice and each unit has
+a current and a next chunk register. A G pass reads its broadcast and its
+stationary macros in every cycle.
+
+Every result leaves through one output queue of twelve 128-bit entries. The
+sequencer issues a tile only when the queue can hold all of its results, so a
+stalled neighbour stops issue and never stops the pipeline.
+
+Passes follow each other without overlap. A pass starts when the previous pass
+has drained into its store or queue and the stores that it reads are complete.
+
+.. include:: arithmetic_examples.rst
+
+Clocks and resets
+-----------------
+
+``core_clk`` (850 MHz, period 1,176 ps) clocks everything except the register
+block, which runs on ``cfg_clk`` (100 MHz). The two are asynchronous. Control
+crosses between them in two four-phase handshakes with two-flop synchronizers
+(``sync_2ff``), and the data that a handshake qualifies is held in a register
+that does not change while the handshake is open. The core pulls a copy of
+CONTROL when it leaves reset and before each batch, and pushes its status to the
+register side continuously. Each domain's reset is also carried into the other
+as a level through a synchronizer.
+
+Each reset pin enters a ``reset_sync`` of its own domain, which synchronizes the
+assertion as well as the release. Logic uses the synchronized reset
+synchronously, because ASAP7 scan flip-flops have no asynchronous reset, and
+only control state is reset. Since nothing is forced asynchronously, every
+``ready`` and ``valid`` register goes low at the same clock edge as the logic
+behind it, and a neighbour never sees a handshake signal change between edges.
+The synchronized reset is a timed path like any other.
+
+A core reset alone abandons the batch and empties all six stores, as the
+interface document describes. The tile-reset outputs tell the three neighbours to
+restart their streams. The register block keeps its values. A register port reset
+alone clears CONTROL, and the core stops after the running batch.
+
+Scan and clock gating
+---------------------
+
+Scan is full. Every flip-flop is on one of eight chains, chain 7 in ``cfg_clk``
+and chains 0 to 6 balanced in ``core_clk``. Scan flip-flops replace the plain ones
+after synthesis and are stitched in placement order, so the RTL only declares the
+scan ports. ``scan_en`` opens every clock gate, and ``scan_mode`` selects the raw
+reset pin past each reset synchronizer, so the tester controls the resets.
+
+Clock gates sit behind the ``clock_gate`` wrapper (an ``ICGx1_ASAP7_75t_R``
+cell) on each SRAM clock, on each dot-product unit, on the transpose blocks and
+on the stationary chunk registers. An SRAM's gate is enabled by the same register
+that drives its chip enable, so an idle macro gets no clock edges. In a pass only
+two to five of the ten macros work (for example X sample-major and W1 row in F1,
+with the A store writing a block every 128 cycles), which keeps the macros'
+Liberty power small next to the stated macro power.
