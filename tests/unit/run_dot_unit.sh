@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Builds the dot_unit testbench with Verilator and runs it on every case set
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cases=${1:-$root/tests/cases/dot_unit}
+build=$root/build/dot_unit/bench
+mkdir -p "$build"
+
+verilator --binary --timing -j 4 -Wno-fatal --top-module dot_unit_tb -Mdir "$build/obj" \
+  "$root/tests/unit/dot_unit_tb.sv" \
+  "$root/tests/unit/icg_model.sv" \
+  "$root/rtl/clock_gate.sv" \
+  "$root/rtl/dot_csa.sv" \
+  "$root/rtl/dot_multiplier.sv" \
+  "$root/rtl/dot_lzc.sv" \
+  "$root/rtl/dot_accumulator.sv" \
+  "$root/rtl/dot_unit.sv" \
+  > "$build/verilator.log" 2>&1 || { tail -n 20 "$build/verilator.log"; echo "dot_unit: build failed"; exit 1; }
+
+# Each set is named for its groups per result: f8 and g4
+status=0
+for set in f8 g4; do
+  groups=${set#?}
+  if [[ ! -s $cases/${set}_in.hex || ! -s $cases/${set}_out.hex ]]; then
+    echo "dot_unit $set: FAIL, no case files in $cases"
+    status=1
+    continue
+  fi
+  lines=$(wc -l < "$cases/${set}_in.hex")
+  log=$build/$set.log
+  timeout 300 "$build/obj/Vdot_unit_tb" +in="$cases/${set}_in.hex" +out="$cases/${set}_out.hex" \
+    +groups="$groups" +lines="$lines" +seed=1 > "$log" 2>&1 || true
+  grep -v '^-' "$log" | tail -n 4
+  if grep -qx 'BENCH PASS' "$log"; then
+    echo "dot_unit $set: pass"
+  else
+    echo "dot_unit $set: FAIL"
+    status=1
+  fi
+done
+exit $status
