@@ -1,0 +1,391 @@
+"""Inputs of the corner-case batches.
+
+Every arithmetic corner is planted in every pass through a few probe rows and
+samples, on units that are dead on the ordinary samples, so the non-finite
+values stay in a few rows and columns. Results at the probes are exactly the
+designed groups because the probe operand is 1.0 (or 0) in every lane.
+"""
+
+from arith import bf16_from_float, bf16_to_float
+
+ONE = 0x3F80
+MINUS_ONE = 0xBF80
+BF16_MAX = 0x7F7F
+PLUS_INF = 0x7F80
+
+
+def bf(value):
+    return bf16_from_float(value)
+
+
+def neg(h):
+    return h ^ 0x8000
+
+
+def power(k):
+    """BF16 2^k for a normal k."""
+    return (k + 127) << 7
+
+
+# Designed groups: each entry is a list of groups, each group a list of the
+# values that meet a probe of 1.0, so every product equals its value.
+TIE_DOWN = [[ONE, power(-24)]]
+TIE_UP = [[ONE, power(-23), power(-24)]]
+TIE_DOWN_ACROSS = [[ONE], [power(-24)]]
+TIE_UP_ACROSS = [[ONE, power(-23)], [power(-24)]]
+BF16_TIE_DOWN = [[ONE, power(-8)]]
+BF16_TIE_UP = [[ONE, power(-7), power(-8)]]
+BF16_CARRY = [[BF16_MAX, power(119)]]
+FLUSH = [[power(-125), 0x80FF]]                       # 2^-125 - 255 * 2^-133 = 2^-133
+OVERFLOW = [[power(127), power(127)]]
+CANCEL = [[bf(1.5), bf(-1.5)]]
+CANCEL_ACROSS = [[bf(-1.5)], [bf(1.5)]]
+ROUND_INTO_OVERFLOW = [[BF16_MAX, 0x7B7F, 0x777F], [power(103)]]
+DROP = [[ONE, power(-40), bf(-0.75)]]
+TRUNCATE = [[ONE, 0x3083, neg(0x3085)]]              # (1 + 3/128) and -(1 + 5/128) times 2^-30
+
+
+def negate(design):
+    return [[neg(value) for value in group] for group in design]
+
+
+class Palette:
+    """Background values: mostly moderate, with spread, special fractions, zeros and subnormals."""
+
+    def __init__(self, rng):
+        self.rng = rng
+
+    def value(self, low=120, high=128):
+        rng = self.rng
+        pick = rng.random()
+        sign = rng.getrandbits(1) << 15
+        if pick < 0.04:
+            return rng.choice([0x0000, 0x8000])
+        if pick < 0.07:
+            return sign | rng.randint(1, 127)
+        if pick < 0.17:
+            return sign | rng.randint(80, low) << 7 | rng.getrandbits(7)
+        if pick < 0.22:
+            return sign | rng.randint(low, high) << 7 | rng.choice([1, 2, 64, 125, 127])
+        return sign | rng.randint(low, high) << 7 | rng.getrandbits(7)
+
+    def positive(self, low=120, high=128):
+        return self.rng.randint(low, high) << 7 | self.rng.getrandbits(7)
+
+    def negative(self, low=120, high=128):
+        return 0x8000 | self.positive(low, high)
+
+    def matrix(self, rows, columns, low=120, high=128):
+        return [[self.value(low, high) for _ in range(columns)] for _ in range(rows)]
+
+
+# Index roles
+
+# inputs
+I_INF = (0, 1, 8)             # +inf at sample 0, zero on ordinary samples
+I_BIAS = 2                    # 1.0 on ordinary samples, kills the dead units
+I_PROBE = 3                   # one-hot feature of the probe sample
+I_WIDE = (4, 5, 6, 7)         # F1 design lanes that may hold extreme weights
+I_NARROW = tuple(range(9, 16))  # F1 design lanes with ordinary features elsewhere
+I_EX = tuple(range(16, 28))   # EX design columns, zero features
+I_G1 = (28, 29, 30, 31)       # G1 design rows, zero weight columns
+I_G2_PROBE = 32
+I_G1_PROBE = 33
+
+# hidden units
+U_NAN = 0                     # NaN at sample 0 from inf * subnormal
+U_MIX = 1                     # NaN at sample 0 from +inf and -inf in one group
+U_INF = 2                     # +inf at sample 0, alive on ordinary samples
+U_INF_DEAD = 3                # +inf at sample 0 and, by a BF16 carry, at sample 1
+U_OPPOSITE = 24               # NaN at sample 0 from opposite infinities, +inf at sample 1
+U_PROBE = tuple(range(8, 24))     # alive only at the probe sample
+U_SAMPLE1 = tuple(range(32, 48))  # alive only at sample 1
+U_G2_PROBE = 48
+U_G1_PROBE = 49
+
+# outputs
+O_INF = (0, 1, 16)            # infinite errors at sample 0
+O_NAN = 24                    # NaN error at the NaN sample
+O_F2 = tuple(range(32, 47))   # F2 design rows
+O_EH_OVERFLOW = 40
+O_G2 = tuple(range(32, 40))   # G2 design rows
+O_G1_PROBE = 45
+O_PROBE = 47
+O_EH = tuple(range(48, 64))   # EH design rows, zero error on every other sample
+
+# samples
+S_INF = 0
+S_DESIGN = 1                  # F1 and EH designs
+S_PROBE = 2                   # F2 and EX designs
+S_NAN = 24
+S_GRADIENT = tuple(range(8, 24))  # G2 and G1 designs, probe 1.0
+S_HUGE = 25                   # G probe 2^127 (G2) and 2.0 (G1)
+S_TINY = 26                   # G probe 2^-100 (G2) and 2^-30 (G1)
+
+F1_DESIGNS = [
+    (U_INF_DEAD, BF16_CARRY),
+    (U_OPPOSITE, OVERFLOW),
+    (32, TIE_DOWN),
+    (33, TIE_UP),
+    (34, TIE_DOWN_ACROSS),
+    (35, TIE_UP_ACROSS),
+    (36, BF16_TIE_DOWN),
+    (37, BF16_TIE_UP),
+    (38, FLUSH),
+    (39, negate(OVERFLOW)),
+    (40, CANCEL),
+    (41, CANCEL_ACROSS),
+    (42, DROP),
+    (43, TRUNCATE),
+    (44, BF16_TIE_UP),
+    (45, TIE_UP),
+    (46, BF16_TIE_DOWN),
+    (47, TIE_DOWN),
+]
+
+# EH designs go on sample-1 units whose F1 result is positive, so the mask is 1
+EH_DESIGNS = [
+    (32, BF16_TIE_DOWN),
+    (33, BF16_TIE_UP),
+    (34, BF16_CARRY),
+    (35, FLUSH),
+    (36, OVERFLOW),
+    (37, CANCEL_ACROSS),
+    (42, TIE_DOWN_ACROSS),
+    (43, TIE_UP_ACROSS),
+    (44, BF16_TIE_DOWN),
+    (45, TRUNCATE),
+    (46, CANCEL),
+    (47, negate(BF16_TIE_UP)),
+]
+
+PROBE_DESIGNS = [
+    BF16_TIE_DOWN,
+    BF16_TIE_UP,
+    BF16_CARRY,
+    FLUSH,
+    OVERFLOW,
+    CANCEL,
+    CANCEL_ACROSS,
+    ROUND_INTO_OVERFLOW,
+    TIE_DOWN_ACROSS,
+    TIE_UP_ACROSS,
+    negate(BF16_TIE_UP),
+    DROP,
+    TRUNCATE,
+    negate(ROUND_INTO_OVERFLOW),
+    TIE_UP,
+]
+
+# G designs on the probe samples: huge and tiny lanes meet 2^127 and 2^-100
+# (G2) or 2.0 and 2^-30 (G1) rather than 1.0
+G2_DESIGNS = [
+    {"groups": TIE_UP_ACROSS},
+    {"groups": CANCEL_ACROSS},
+    {"huge": bf(2.0)},
+    {"tiny": power(-30)},
+    {"groups": BF16_TIE_UP},
+    {"huge": bf(-1.5), "groups": [[bf(-1.0)]]},
+    {"groups": DROP},
+    {"groups": TRUNCATE},
+]
+
+G1_DESIGNS = [
+    {"huge": power(127)},
+    {"tiny": power(-100)},
+    {"groups": CANCEL_ACROSS},
+    {"groups": TIE_DOWN_ACROSS},
+]
+
+
+def place(design, lanes):
+    """Map a design onto lanes: lanes[g] lists the indices of group g."""
+    placed = {}
+    for g, group in enumerate(design):
+        if len(group) > len(lanes[g]):
+            raise ValueError("design does not fit its lanes")
+        for index, value in zip(lanes[g], group):
+            placed[index] = value
+    return placed
+
+
+def corner_weights(rng):
+    """W1 and W2 shared by both corner batches (the first batch holds its weights)."""
+    palette = Palette(rng)
+    w1 = palette.matrix(64, 64)
+    w2 = palette.matrix(64, 64)
+
+    # Every unit is -inf at sample 0 unless set otherwise below
+    for h in range(64):
+        for i in I_INF:
+            w1[h][i] = palette.negative()
+    w1[U_NAN][0] = 0x0005
+    w1[U_MIX][0] = palette.positive()
+    for i in I_INF:
+        w1[U_INF][i] = palette.positive()
+        w1[U_INF_DEAD][i] = palette.positive()
+    w1[U_OPPOSITE][8] = palette.positive()
+
+    # Columns whose features are zero or special on ordinary samples
+    for h in range(64):
+        w1[h][I_PROBE] = 0
+        for i in I_WIDE:
+            w1[h][i] = palette.value()
+        for i in I_G1 + (I_G2_PROBE, I_G1_PROBE):
+            w1[h][i] = 0
+    w1[U_INF][I_WIDE[0]] = bf(64.0)
+
+    # Dead units: a bias of -2^40 on every ordinary sample
+    for h in (U_INF_DEAD, U_OPPOSITE) + U_PROBE + U_SAMPLE1:
+        w1[h][I_BIAS] = bf(-2.0 ** 40)
+        for i in I_WIDE + I_NARROW:
+            w1[h][i] = 0
+
+    # Probe units: H = 1.0 at the probe sample, negative at sample 1
+    for h in U_PROBE:
+        w1[h][I_PROBE] = ONE
+        w1[h][I_NARROW[0]] = MINUS_ONE
+
+    # F1 designs at sample 1, whose features are 1.0 on I_WIDE + I_NARROW
+    for h, design in F1_DESIGNS:
+        extreme = any(abs(bf16_to_float(value)) >= 2.0 ** 30 for value in sum(design, []))
+        lanes = [I_WIDE, I_NARROW] if not extreme else [I_WIDE, ()]
+        for i, value in place(design, lanes).items():
+            w1[h][i] = value
+
+    # EX designs at the probe sample, where dH is 1.0 on the probe units
+    for i, design in zip(I_EX, PROBE_DESIGNS[:len(I_EX)]):
+        for h in U_PROBE:
+            w1[h][i] = 0
+        for h, value in place(design, [U_PROBE[:8], U_PROBE[8:]]).items():
+            w1[h][i] = value
+    w1[U_INF][40] = 0
+    w1[U_INF][41] = 0x0003
+
+    # G probe units see only their own feature
+    for h, i in ((U_G2_PROBE, I_G2_PROBE), (U_G1_PROBE, I_G1_PROBE)):
+        for column in range(64):
+            if column not in I_INF:
+                w1[h][column] = 0
+        w1[h][i] = ONE
+
+    # W2: infinite errors at sample 0 give dH = +inf on U_INF and -inf on U_INF_DEAD
+    w2[O_INF[0]][U_INF] = palette.positive()
+    w2[O_INF[1]][U_INF] = palette.negative()
+    w2[O_INF[2]][U_INF] = palette.negative()
+    w2[O_INF[0]][U_INF_DEAD] = palette.negative()
+    w2[O_INF[1]][U_INF_DEAD] = palette.positive()
+    w2[O_INF[2]][U_INF_DEAD] = palette.positive()
+    w2[O_INF[0]][50] = 0
+    w2[O_INF[0]][51] = 0x0005
+    w2[50][U_INF_DEAD] = 0
+    w2[51][U_INF_DEAD] = 0x8002
+
+    # F2 designs at the probe sample, where A is 1.0 on the probe units
+    for o in O_F2 + (O_PROBE,):
+        for h in U_PROBE:
+            w2[o][h] = 0
+    for h in U_PROBE:
+        w2[O_PROBE][h] = ONE
+    for o, design in zip(O_F2, PROBE_DESIGNS):
+        for h, value in place(design, [U_PROBE[:8], U_PROBE[8:]]).items():
+            w2[o][h] = value
+
+    # EH designs at sample 1, where dY is 1.0 on O_EH
+    for o in O_EH + (O_EH_OVERFLOW,):
+        for h in U_SAMPLE1:
+            w2[o][h] = 0
+    for h, design in EH_DESIGNS:
+        for o, value in place(design, [O_EH[:8], O_EH[8:]]).items():
+            w2[o][h] = value
+    w2[O_EH_OVERFLOW][U_INF] = neg(BF16_MAX)
+
+    # G1 probe unit: dH is the error of O_G1_PROBE
+    for o in range(64):
+        w2[o][U_G1_PROBE] = 0
+        w2[o][U_G2_PROBE] = 0
+    w2[O_G1_PROBE][U_G1_PROBE] = ONE
+    return w1, w2
+
+
+def corner_inputs(rng):
+    """X and dY of one corner batch."""
+    palette = Palette(rng)
+    x = palette.matrix(64, 32)
+    dy = palette.matrix(64, 32, 116, 126)
+
+    # Feature rows that are zero or special on ordinary samples
+    for s in range(32):
+        for i in I_INF + (I_PROBE,) + I_WIDE + I_EX + I_G1 + (I_G2_PROBE, I_G1_PROBE):
+            x[i][s] = 0
+        x[I_BIAS][s] = ONE
+
+    # Sample 0: +inf on the three inf features
+    for i in I_INF:
+        x[i][S_INF] = PLUS_INF
+
+    # Sample 1: 1.0 on the F1 design lanes, zero elsewhere
+    for i in range(64):
+        x[i][S_DESIGN] = ONE if i in I_WIDE + I_NARROW else 0
+
+    # Probe sample: one-hot feature
+    for i in range(64):
+        x[i][S_PROBE] = ONE if i == I_PROBE else 0
+
+    # NaN sample: a large feature kills every unit with a negative weight on it
+    x[0][S_NAN] = bf(2.0 ** 20)
+
+    # G probes
+    for s in S_GRADIENT:
+        x[I_G2_PROBE][s] = ONE
+        x[I_G1_PROBE][s] = ONE
+    x[I_G2_PROBE][S_HUGE] = power(127)
+    x[I_G2_PROBE][S_TINY] = power(-100)
+    x[I_G1_PROBE][S_HUGE] = ONE
+    x[I_G1_PROBE][S_TINY] = ONE
+
+    # Error rows that are zero off their design sample
+    for o in O_EH + (O_EH_OVERFLOW,):
+        for s in range(32):
+            dy[o][s] = 0
+
+    # Sample 0: infinite errors and a subnormal
+    dy[O_INF[0]][S_INF] = PLUS_INF
+    dy[O_INF[1]][S_INF] = neg(PLUS_INF)
+    dy[O_INF[2]][S_INF] = neg(PLUS_INF)
+    dy[O_EH_OVERFLOW][S_INF] = MINUS_ONE
+    dy[O_INF[0]][S_NAN] = neg(PLUS_INF)
+
+    # Sample 1: 1.0 on the EH design rows, 2.0 on the overflow row
+    for o in range(64):
+        dy[o][S_DESIGN] = ONE if o in O_EH else 0
+    dy[O_EH_OVERFLOW][S_DESIGN] = bf(2.0)
+
+    # Probe sample: one-hot error
+    for o in range(64):
+        dy[o][S_PROBE] = ONE if o == O_PROBE else 0
+
+    # NaN sample
+    dy[O_NAN][S_NAN] = 0x7FC0
+
+    # G2 designs against the G2 probe unit
+    lanes = [S_GRADIENT[:8], S_GRADIENT[8:]]
+    for o, design in zip(O_G2, G2_DESIGNS):
+        for s in S_GRADIENT + (S_HUGE, S_TINY):
+            dy[o][s] = 0
+        for s, value in place(design.get("groups", []), lanes).items():
+            dy[o][s] = value
+        dy[o][S_HUGE] = design.get("huge", 0)
+        dy[o][S_TINY] = design.get("tiny", 0)
+
+    # G1 probe error, then G1 designs in the feature rows
+    for s in S_GRADIENT:
+        dy[O_G1_PROBE][s] = ONE
+    dy[O_G1_PROBE][S_HUGE] = bf(2.0)
+    dy[O_G1_PROBE][S_TINY] = power(-30)
+    for i, design in zip(I_G1, G1_DESIGNS):
+        for s, value in place(design.get("groups", []), lanes).items():
+            x[i][s] = value
+        x[i][S_HUGE] = design.get("huge", 0)
+        x[i][S_TINY] = design.get("tiny", 0)
+    return x, dy
