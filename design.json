@@ -14,7 +14,17 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=windows",
+      "+test=optimizer_order",
+      "+test=corners",
+      "+test=hold"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mlp_model.py",
