@@ -1,10 +1,4 @@
-"""Inputs of the corner-case batches.
-
-Every arithmetic corner is planted in every pass through a few probe rows and
-samples, on units that are dead on the ordinary samples, so the non-finite
-values stay in a few rows and columns. Results at the probes are exactly the
-designed groups because the probe operand is 1.0 (or 0) in every lane.
-"""
+"""Weights, features and errors of the corner-case batches."""
 
 from arith import bf16_from_float, bf16_to_float
 
@@ -79,7 +73,11 @@ class Palette:
         return [[self.value(low, high) for _ in range(columns)] for _ in range(rows)]
 
 
-# Index roles
+# Index roles. We plant the corners of each pass at a probe, where the other
+# operand is 1.0 in every lane, so a result is exactly its designed groups.
+# Extreme weights sit on units that a -2^40 bias kills on the ordinary samples,
+# and extreme features on rows whose weight column is zero, so the infinities
+# and NaNs stay in a few rows and columns of each result.
 
 # inputs
 I_INF = (0, 1, 8)             # +inf at sample 0, zero on ordinary samples

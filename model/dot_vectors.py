@@ -1,8 +1,4 @@
-"""Operand blocks for the dot-product unit: hand-made corners, then random blocks.
-
-A block is four accumulator slots of G groups. Each group has one stationary
-chunk shared by the four slots, as in the tile, and one broadcast word per slot.
-"""
+"""Operand blocks for the dot-product unit: hand-made corners, then random blocks."""
 
 from arith import dot
 
@@ -89,6 +85,9 @@ RECIPES = [
 ]
 
 
+# A block is four accumulator slots of G groups. As in the tile, the four slots
+# of a group share one stationary chunk, so recipes are packed into a block only
+# where their stationary lanes agree.
 class Block:
     def __init__(self, groups):
         self.groups = groups
