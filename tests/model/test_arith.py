@@ -8,9 +8,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 from arith import (  # noqa: E402
     accumulate,
+    bf16_from_exact,
     bf16_from_float,
     dot,
     fp32_from_exact,
+    fp32_value,
     fp32_to_bf16,
     group_sum,
     relu_bf16,
@@ -300,6 +302,16 @@ class Bf16Conversion(unittest.TestCase):
         # BF16_MAX * 1 + 2^119 * 1: 255 * 2^120 + 2^119 = 0x7F7F8000
         p2_119 = 0x7B00
         self.assertEqual(dot(pad([BF16_MAX, p2_119]), pad([ONE, ONE])), 0x7F7F8000)
+
+    def test_bit_rounding_matches_exact_rounding(self):
+        # the upper-half rounding of the tile against an 8-bit rounding of the value
+        import random
+        generator = random.Random(3)
+        for _ in range(20000):
+            bits = generator.getrandbits(1) << 31 | generator.randint(1, 254) << 23 | generator.getrandbits(23)
+            if generator.random() < 0.3:
+                bits = bits & ~0xFFFF | 0x8000
+            self.assertEqual(fp32_to_bf16(bits), bf16_from_exact(*fp32_value(bits)), hex(bits))
 
     def test_nan_and_infinity(self):
         self.assertEqual(fp32_to_bf16(0x7FC00000), 0x7FC0)
