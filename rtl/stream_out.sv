@@ -32,20 +32,20 @@ module stream_out #(
   assign next_valid = skid_valid | core_accept;
   assign next_data = skid_valid ? skid_data : core_data;
 
-  // Output register, which holds its word while it is offered and not taken
-  logic [WIDTH-1:0] free_data;
+  // Output register, which holds its word while it is offered and not taken.
+  // It loads next_data even when no word is waiting, so that pin_ready reaches
+  // the data flops through one gate and their load mux.
   logic             held_valid;
   logic [WIDTH-1:0] held_data;
   logic             output_load;
 
-  assign free_data = next_valid ? next_data : output_data;
   assign held_valid = output_valid | next_valid;
-  assign held_data = output_valid ? output_data : free_data;
+  assign held_data = output_valid ? output_data : next_data;
   assign output_load = ~output_valid | pin_ready;
 
   always_ff @(posedge clk) begin
     if (pin_ready) begin
-      output_data <= free_data;
+      output_data <= next_data;
     end else begin
       output_data <= held_data;
     end
