@@ -4,6 +4,7 @@
 import argparse
 import filecmp
 import random
+import shutil
 import sys
 from collections import Counter
 from pathlib import Path
@@ -250,27 +251,35 @@ def compare(committed, fresh):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
+    parser.add_argument("--out", type=Path,
+                        help="folder to write (tests/cases, or build/model/cases with --check)")
     parser.add_argument("--check", action="store_true",
-                        help="regenerate into build/model/cases and compare with --out")
+                        help="regenerate into --out and compare with the committed cases")
+    parser.add_argument("--committed", type=Path, default=REPOSITORY / "tests" / "cases",
+                        help="committed cases that --check compares with")
     args = parser.parse_args()
 
     if not args.check:
-        generate(args.out)
+        generate(args.out or REPOSITORY / "tests" / "cases")
         return 0
 
-    fresh = REPOSITORY / "build" / "model" / "cases"
+    fresh = args.out or REPOSITORY / "build" / "model" / "cases"
+    if fresh.resolve() == args.committed.resolve():
+        print("CHECK FAIL --out must differ from the committed cases")
+        return 1
     if fresh.exists():
-        for path in sorted(fresh.rglob("*"), reverse=True):
-            path.unlink() if path.is_file() else path.rmdir()
+        if (REPOSITORY / "build").resolve() not in fresh.resolve().parents:
+            print(f"CHECK FAIL {fresh} exists outside build/ and is not overwritten")
+            return 1
+        shutil.rmtree(fresh)
     generate(fresh)
-    problems = compare(args.out, fresh)
+    problems = compare(args.committed, fresh)
     for problem in problems:
         print(f"CHECK FAIL {problem}")
     if problems:
         return 1
     count = sum(1 for p in fresh.rglob("*") if p.is_file())
-    print(f"CHECK PASS {count} files identical to {args.out}")
+    print(f"CHECK PASS {count} files identical to {args.committed}")
     return 0
 
 
