@@ -27,14 +27,22 @@ endfunction
 task automatic read_params();
   foreach (params_file[i]) params_file[i] = {1'b1, 32'h0};
   $readmemh(case_path("params.hex"), params_file);
-  if (params_file[0][32])
+  if (params_file[0][32]) begin
     fatal($sformatf("cannot read %s", case_path("params.hex")));
+    return;
+  end
   set_batches = int'(params_file[0][31:0]);
-  if (set_batches < 1 || set_batches > MAX_BATCHES)
-    fatal($sformatf("%s gives %0d batches, the bench holds 1 to %0d", case_path("params.hex"), set_batches, MAX_BATCHES));
+  if (set_batches < 1 || set_batches > MAX_BATCHES) begin
+    fatal($sformatf("%s gives %0d batches, the bench holds 1 to %0d", case_path("params.hex"), set_batches,
+                    MAX_BATCHES));
+    set_batches = 0;
+    return;
+  end
   for (int k = 0; k < set_batches; k++) begin
-    if (params_file[k + 1][32])
+    if (params_file[k + 1][32]) begin
       fatal($sformatf("%s has no hold bit for batch %0d", case_path("params.hex"), k));
+      return;
+    end
     hold_bits[k] = params_file[k + 1][0];
   end
 endtask
@@ -45,8 +53,10 @@ task automatic read_link(input int batch, input string tensor);
   foreach (link_file[i]) link_file[i] = {1'b1, 128'h0};
   $readmemh(name, link_file);
   foreach (link_file[i]) begin
-    if (link_file[i][128])
+    if (link_file[i][128]) begin
       fatal($sformatf("%s has no word %0d", name, i));
+      return;
+    end
     if (tensor == "x")
       x_words[batch][i] = link_file[i][127:0];
     else if (tensor == "dy")
@@ -64,8 +74,10 @@ task automatic read_store(input int batch, input string tensor, input int store)
   foreach (store_file[i]) store_file[i] = {1'b1, 256'h0};
   $readmemh(name, store_file);
   foreach (store_file[i]) begin
-    if (store_file[i][256])
+    if (store_file[i][256]) begin
       fatal($sformatf("%s has no word %0d", name, i));
+      return;
+    end
     w_words[batch][store][i] = store_file[i][255:0];
   end
 endtask
@@ -76,8 +88,10 @@ task automatic read_gradient(input int batch, input string tensor);
   foreach (grad_file[i]) grad_file[i] = {1'b1, 64'h0};
   $readmemh(name, grad_file);
   foreach (grad_file[i]) begin
-    if (grad_file[i][64])
+    if (grad_file[i][64]) begin
       fatal($sformatf("%s has no word %0d", name, i));
+      return;
+    end
     if (tensor == "dw2")
       dw2_words[batch][i] = grad_file[i][63:0];
     else

@@ -284,38 +284,52 @@ module mlp_tile_tb;
                  (1 << STATUS_DY) | (1 << STATUS_W1_COL), 1 << STATUS_W1_COL);
   endtask
 
-  // Core reset in mid-traffic. The registers are read and written while the
-  // core is in reset, and CONTROL is set for the batch that runs again.
+  // Core reset in mid-traffic. The registers are read while the core is in
+  // reset, and CONTROL is set for the batch that runs again, either during
+  // the reset or by a write that is in progress when the core leaves it.
   int reset_base = 0;
 
-  task automatic core_reset_pulse(input string where);
-    int restart;
+  task automatic core_reset_pulse(input string where, input bit write_at_release);
+    logic [31:0] control;
     @(posedge core_clk);
     #(core_period / 4.0);
     core_rst_n = 1'b0;
     $display("core reset asserted %s at cycle %0d", where, cycle);
     repeat (6) @(posedge cfg_clk);
-    restart = dx_batch;
-    reset_base = restart;
+    reset_base = dx_batch;
+    control = control_for(reset_base);
     cfg_wait_for(REG_STATUS, 32'h7FF, 32'h1, 4, "STATUS during a core reset");
     cfg_expect(REG_PASS_CYCLES, 32'hFFFF, 32'h0, "PASS_CYCLES during a core reset");
     cfg_expect(REG_BATCH_COUNT, 32'hFFFFFFFF, 32'h0, "BATCH_COUNT during a core reset");
     cfg_expect(REG_CONTROL, 32'h3, control_written, "CONTROL during a core reset");
-    if (control_for(restart) !== control_written) begin
-      cfg_write(REG_CONTROL, control_for(restart));
-      cfg_expect(REG_CONTROL, 32'h3, control_for(restart), "CONTROL written during a core reset");
+    control_for_batch = reset_base;
+    if (control !== control_written && !write_at_release) begin
+      cfg_write(REG_CONTROL, control);
+      cfg_expect(REG_CONTROL, 32'h3, control, "CONTROL written during a core reset");
     end
-    control_for_batch = restart;
-    @(posedge core_clk);
-    #(core_period / 4.0);
-    core_rst_n = 1'b1;
+
+    // The core leaves reset after the request is raised and before the tile
+    // sees it, so the core's copy of CONTROL must wait for the access
+    fork
+      if (control !== control_written)
+        cfg_write(REG_CONTROL, control);
+      else
+        cfg_expect(REG_CONTROL, 32'h3, control, "CONTROL read while the core leaves reset");
+      begin
+        @(posedge cfg_clk);
+        #1.5;
+        @(posedge core_clk);
+        #(core_period / 4.0);
+        core_rst_n = 1'b1;
+      end
+    join
     wait (reset_fall_cycle >= 0 && !enc_tile_reset);
     repeat (8) @(posedge core_clk);
-    $display("first transfers after the reset ends at cycle %0d: features %0d, beats %0d",
+    $display("core reset ended at cycle %0d, first feature word taken at %0d, first weight beat at %0d",
              reset_fall_cycle, first_feat, first_beat);
     if (first_feat < 0 || first_beat < 0)
       fail("no feature word or weight beat taken within 8 cycles after the core reset");
-    cfg_expect(REG_CONTROL, 32'h3, control_for(restart), "CONTROL after a core reset");
+    cfg_expect(REG_CONTROL, 32'h3, control, "CONTROL after a core reset");
   endtask
 
   // Register port reset in mid-batch, with a request made during it and an
@@ -373,12 +387,14 @@ module mlp_tile_tb;
 
     if (test_name == "core_reset") begin
       wait (err_batch == 0 && err_word >= 100);
-      core_reset_pulse("during the error return of batch 0");
+      core_reset_pulse("during the error return of batch 0", 1'b0);
+      wait (grad_batch == 0 && grad_tensor == 0 && grad_word >= 1000);
+      core_reset_pulse("during dW2 and the W2 row load of batch 0", 1'b1);
       wait (feat_batch == 1 && feat_word >= 100);
-      core_reset_pulse("during the feature load of batch 1");
+      core_reset_pulse("during the feature load of batch 1", 1'b0);
       while (!(opt_load == 1 && store_at(1, opt_store) == 1 && opt_beat >= 100))
         @(posedge core_clk);
-      core_reset_pulse("during the W1 column load of batch 1");
+      core_reset_pulse("during the W1 column load of batch 1", 1'b0);
     end
 
     if (test_name == "cfg_reset") begin

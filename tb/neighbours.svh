@@ -265,6 +265,7 @@ end
 longint store_done = 0;
 longint store_pause_until = 0;
 longint window_lag [4] = '{-1, -1, -1, -1};
+longint first_beat_taken = 0;
 
 function automatic void build_loads(input int first);
   load_count = 0;
@@ -373,9 +374,14 @@ always @(posedge core_clk) begin : optimizer_beats
   end else begin
     if (opt_w_valid && opt_w_ready) begin
       s = store_at(l, p);
-      if (windows_test && l == 1 && n == 2 && window_event(load_batch[l] - 1, s) >= 0) begin
-        window_lag[s] = cycle - window_event(load_batch[l] - 1, s);
-        $display("store %0d: third beat taken %0d cycles after the window event", s, window_lag[s]);
+      if (windows_test && n == 0)
+        first_beat_taken = cycle;
+      if (windows_test && n == 2 && window_event(load_batch[l] - 1, s) >= 0) begin
+        if (l == 1)
+          window_lag[s] = cycle - window_event(load_batch[l] - 1, s);
+        $display("store %0d of batch %0d: beats 0 and 2 taken %0d and %0d cycles after the window event",
+                 s, load_batch[l], first_beat_taken - window_event(load_batch[l] - 1, s),
+                 cycle - window_event(load_batch[l] - 1, s));
       end
       n++;
       if (n == 512) begin
