@@ -73,8 +73,9 @@ matter, because the sum is exact.
 **Accumulation.** Each result starts from +0. Its groups are added in ascending
 reduction order (the group of inputs 0 to 7 first), and each addition
 ``acc = round(acc + G)`` is rounded once to FP32, to nearest with ties to even, as
-if the exact sum were computed first. A rounded result below ``2^-126`` in
-magnitude becomes +0, and one of ``2^128`` or more becomes an infinity of its
+if the exact sum were computed first. The rounding keeps a 24-bit significand
+whatever the exponent, with no subnormal grid, and a rounded result below
+``2^-126`` in magnitude then becomes +0 (so ``2^-126 - 2^-150`` flushes), and one of ``2^128`` or more becomes an infinity of its
 sign. An exact zero sum is +0, and the tile never produces -0.
 
 **Infinities and NaN.** A product is NaN if either operand is NaN or if it
