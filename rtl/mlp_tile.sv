@@ -75,15 +75,22 @@ module mlp_tile #(
   );
 
   // Tile reset outputs
-  // One flop per edge, each placed at its own port. A flop taking core_rst is
-  // high in exactly the cycles in which the core's registers hold reset.
-  (* keep *) logic enc_reset_flop;
-  (* keep *) logic loss_reset_flop;
-  (* keep *) logic opt_reset_flop;
+  // A flop taking core_rst is high in exactly the cycles in which the core's
+  // registers hold reset. Each edge gets its own flop next to its port, and keep
+  // stops synthesis from merging the three.
+  logic enc_reset_flop;
+  logic loss_reset_flop;
+  logic opt_reset_flop;
 
-  always_ff @(posedge core_clk) begin
+  (* keep *) always_ff @(posedge core_clk) begin
     enc_reset_flop <= core_rst;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
     loss_reset_flop <= core_rst;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
     opt_reset_flop <= core_rst;
   end
 

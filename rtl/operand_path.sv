@@ -54,13 +54,14 @@ module operand_path #(
   end
 
   // Broadcast registers
-  // One copy per pair of units keeps the fan-out of each bit short. The
-  // register loads every cycle without an enable, because an idle macro holds
-  // its read data and the copies then keep their value.
+  // One copy per pair of units keeps the fan-out of each bit short, and keep
+  // stops synthesis from merging the copies back into one. The register loads
+  // every cycle without an enable, because an idle macro holds its read data
+  // and the copies then keep their value.
   for (genvar i = 0; i < PAIRS; i++) begin : g_pair
-    (* keep *) logic [127:0] broadcast_copy;
+    logic [127:0] broadcast_copy;
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       broadcast_copy <= broadcast_next;
     end
 

@@ -33,14 +33,29 @@ module weight_store (
 
   logic [127:0] low_half;
   logic [127:0] high_half;
+  logic         low_clk;
+  logic         high_clk;
 
-  always_ff @(posedge clk) begin
-    if (beat_taken & ~beat_half) begin
-      low_half <= beat_data;
-    end
-    if (beat_taken & beat_half) begin
-      high_half <= beat_data;
-    end
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (beat_taken & ~beat_half),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (beat_taken & beat_half),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_half <= beat_data;
+  end
+
+  always_ff @(posedge high_clk) begin
+    high_half <= beat_data;
   end
 
   // Macro inputs
@@ -149,13 +164,19 @@ module weight_store (
 
   // Read register
   logic [255:0] read_word;
+  logic         chunk_clk;
 
   assign read_word = macro_data[store_2];
 
-  always_ff @(posedge clk) begin
-    if (read_2) begin
-      chunk <= half_2 ? read_word[255:128] : read_word[127:0];
-    end
+  clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (read_2),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    chunk <= half_2 ? read_word[255:128] : read_word[127:0];
   end
 
 endmodule
