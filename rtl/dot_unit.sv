@@ -1,9 +1,12 @@
-// Dot-product unit. Each cycle it multiplies eight BF16 pairs exactly, aligns
-// the products to the largest exponent sum of the group, truncates them 32 bits
-// below it and adds them in fixed point, then adds the group into one of four
-// FP32 slots with a single rounding. The slots are the four registers of the
-// accumulate ring, so a slot returns exactly four cycles after it left, and one
-// clock gate stops every datapath register while no group is in flight.
+// The dot-product unit multiplies eight BF16 pairs exactly each cycle, aligns
+// the products to the group's largest exponent sum, truncates them 32 bits below
+// it and adds them in fixed point. The group then goes into one of four FP32
+// slots with a single rounding, and the slots are the four registers of the
+// accumulate ring, so a slot returns exactly four cycles after it left. The
+// group takes three stages (product, alignment, sum) rather than two, because no
+// product can be shifted before the largest exponent is known, and with RVT
+// cells at the slow corner that serial path overran two cycles by about 550 ps.
+// One clock gate stops every datapath register while no group is in flight.
 module dot_unit (
   input  logic         clk,
   input  logic         rst,
@@ -17,22 +20,22 @@ module dot_unit (
   output logic [31:0]  result
 );
 
-  // Product, group-sum and four accumulate registers
-  localparam int LATENCY = 6;
+  // Product, term and sum registers, then the four accumulate registers
+  localparam int LATENCY = 7;
 
-  // Valid bits of the product, group-sum, align, add and normalize registers
-  logic [4:0] stage_valid;
-  logic [4:0] stage_last;
+  // Valid bits of the product, term, sum, align, add and normalize registers
+  logic [5:0] stage_valid;
+  logic [5:0] stage_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= 5'd0;
-      stage_last <= 5'd0;
+      stage_valid <= 6'd0;
+      stage_last <= 6'd0;
       result_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[3:0], operand_valid};
-      stage_last <= {stage_last[3:0], operand_valid & operand_last};
-      result_valid <= stage_last[4];
+      stage_valid <= {stage_valid[4:0], operand_valid};
+      stage_last <= {stage_last[4:0], operand_valid & operand_last};
+      result_valid <= stage_last[5];
     end
   end
 
@@ -41,7 +44,7 @@ module dot_unit (
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (operand_valid | (stage_valid != 5'd0)),
+    .enable      (operand_valid | (stage_valid != 6'd0)),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
@@ -93,29 +96,31 @@ module dot_unit (
     assign lane_infinite[lane] = a_infinite | b_infinite;
   end
 
-  // Largest exponent sum
-  logic [3:0][8:0] pair_exponent;
-  logic [1:0][8:0] quad_exponent;
-  logic [8:0]      group_exponent;
+  // Largest exponent sum. Every pair is compared once and the loser cleared,
+  // the lower lane winning a tie, so exactly one lane is left to select.
+  logic [7:0] lane_largest;
+  logic [8:0] group_exponent;
 
-  for (genvar i = 0; i < 4; i++) begin : g_pair
-    assign pair_exponent[i] = (lane_exponent[2*i] > lane_exponent[2*i+1]) ? lane_exponent[2*i] : lane_exponent[2*i+1];
+  always_comb begin
+    lane_largest = 8'hff;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (j > i) begin
+          if (lane_exponent[i] >= lane_exponent[j]) begin
+            lane_largest[j] = 1'b0;
+          end else begin
+            lane_largest[i] = 1'b0;
+          end
+        end
+      end
+    end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_quad
-    assign quad_exponent[i] = (pair_exponent[2*i] > pair_exponent[2*i+1]) ? pair_exponent[2*i] : pair_exponent[2*i+1];
-  end
-
-  assign group_exponent = (quad_exponent[0] > quad_exponent[1]) ? quad_exponent[0] : quad_exponent[1];
-
-  // Alignment shifts, saturated at 63 because a shift of 34 already clears a product
-  logic [7:0][5:0] lane_shift;
-
-  for (genvar lane = 0; lane < 8; lane++) begin : g_shift
-    logic [8:0] distance;
-
-    assign distance = group_exponent - lane_exponent[lane];
-    assign lane_shift[lane] = (distance[8:6] != 3'd0) ? 6'd63 : distance[5:0];
+  always_comb begin
+    group_exponent = 9'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      group_exponent = group_exponent | (lane_largest[lane] ? lane_exponent[lane] : 9'd0);
+    end
   end
 
   // Group special values
@@ -128,8 +133,8 @@ module dot_unit (
   // Product register
   logic [7:0][15:0] product_significand;
   logic [7:0]       product_sign;
-  logic [7:0][5:0]  product_shift;
-  logic [8:0]       product_exponent;
+  logic [7:0][8:0]  product_exponent;
+  logic [8:0]       product_largest;
   logic             product_nan;
   logic             product_infinite;
   logic             product_infinite_sign;
@@ -138,31 +143,69 @@ module dot_unit (
   always_ff @(posedge datapath_clk) begin
     product_significand <= lane_product;
     product_sign <= lane_sign;
-    product_shift <= lane_shift;
-    product_exponent <= group_exponent;
+    product_exponent <= lane_exponent;
+    product_largest <= group_exponent;
     product_nan <= (lane_nan != 8'd0) | (positive_infinity & negative_infinity);
     product_infinite <= positive_infinity | negative_infinity;
     product_infinite_sign <= negative_infinity;
     product_first <= operand_first;
   end
 
-  // Align, truncate and sign. A negative product is inverted here and its +1
-  // is added through the sign count, the ninth operand of the tree.
-  logic [7:0][37:0] signed_product;
-  logic [3:0]       sign_count;
+  // Align and truncate, the shift saturated at 63 because 34 already clears a
+  // product. A negative product is inverted here and its +1 is added later.
+  logic [7:0][33:0] lane_term;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_align
+    logic [8:0]  distance;
+    logic [5:0]  shift;
     logic [33:0] truncated;
 
-    assign truncated = {product_significand[lane], 18'd0} >> product_shift[lane];
-    assign signed_product[lane] = {{4{product_sign[lane]}}, truncated ^ {34{product_sign[lane]}}};
+    assign distance = product_largest - product_exponent[lane];
+    assign shift = (distance[8:6] != 3'd0) ? 6'd63 : distance[5:0];
+    assign truncated = {product_significand[lane], 18'd0} >> shift;
+    assign lane_term[lane] = truncated ^ {34{product_sign[lane]}};
   end
+
+  // The +1 of every negative term, and a -1 that makes the tree give S - 1, so
+  // that the sum stage can form |S| from a compound adder
+  logic [3:0] sign_count;
+  logic [4:0] bias;
 
   always_comb begin
     sign_count = 4'd0;
     for (int lane = 0; lane < 8; lane++) begin
       sign_count = sign_count + {3'd0, product_sign[lane]};
     end
+  end
+
+  assign bias = {1'b0, sign_count} - 5'd1;
+
+  // Term register
+  logic [7:0][33:0] term_value;
+  logic [7:0]       term_sign;
+  logic [4:0]       term_bias;
+  logic [8:0]       term_largest;
+  logic             term_nan;
+  logic             term_infinite;
+  logic             term_infinite_sign;
+  logic             term_first;
+
+  always_ff @(posedge datapath_clk) begin
+    term_value <= lane_term;
+    term_sign <= product_sign;
+    term_bias <= bias;
+    term_largest <= product_largest;
+    term_nan <= product_nan;
+    term_infinite <= product_infinite;
+    term_infinite_sign <= product_infinite_sign;
+    term_first <= product_first;
+  end
+
+  // Sign extension
+  logic [7:0][37:0] signed_term;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_extend
+    assign signed_term[lane] = {{4{term_sign[lane]}}, term_value[lane]};
   end
 
   // Nine operands to two in four levels
@@ -181,37 +224,56 @@ module dot_unit (
   logic [37:0] sum_4;
   logic [37:0] carry_4;
 
-  dot_csa #(.WIDTH(38)) u_level_1a (.a(signed_product[0]), .b(signed_product[1]), .c(signed_product[2]), .sum(sum_1a), .carry(carry_1a));
-  dot_csa #(.WIDTH(38)) u_level_1b (.a(signed_product[3]), .b(signed_product[4]), .c(signed_product[5]), .sum(sum_1b), .carry(carry_1b));
-  dot_csa #(.WIDTH(38)) u_level_1c (.a(signed_product[6]), .b(signed_product[7]), .c({34'd0, sign_count}), .sum(sum_1c), .carry(carry_1c));
+  dot_csa #(.WIDTH(38)) u_level_1a (.a(signed_term[0]), .b(signed_term[1]), .c(signed_term[2]), .sum(sum_1a), .carry(carry_1a));
+  dot_csa #(.WIDTH(38)) u_level_1b (.a(signed_term[3]), .b(signed_term[4]), .c(signed_term[5]), .sum(sum_1b), .carry(carry_1b));
+  dot_csa #(.WIDTH(38)) u_level_1c (.a(signed_term[6]), .b(signed_term[7]), .c({{33{term_bias[4]}}, term_bias}), .sum(sum_1c), .carry(carry_1c));
   dot_csa #(.WIDTH(38)) u_level_2a (.a(sum_1a), .b(carry_1a), .c(sum_1b), .sum(sum_2a), .carry(carry_2a));
   dot_csa #(.WIDTH(38)) u_level_2b (.a(carry_1b), .b(sum_1c), .c(carry_1c), .sum(sum_2b), .carry(carry_2b));
   dot_csa #(.WIDTH(38)) u_level_3 (.a(sum_2a), .b(carry_2a), .c(sum_2b), .sum(sum_3), .carry(carry_3));
   dot_csa #(.WIDTH(38)) u_level_4 (.a(sum_3), .b(carry_3), .c(carry_2b), .sum(sum_4), .carry(carry_4));
 
-  // Group-sum register
-  logic [37:0] sum_value;
-  logic [8:0]  sum_exponent;
+  // Magnitude and sign of S. The pair adds to S - 1, so S comes with a carry in
+  // and -S is the complement of S - 1. S is zero exactly when the pair is
+  // bitwise complementary.
+  logic [37:0] total_less;
+  logic [38:0] total_carry_in;
+  logic [37:0] total;
+  logic        total_zero;
+
+  assign total_less = sum_4 + carry_4;
+  assign total_carry_in = {sum_4, 1'b1} + {carry_4, 1'b1};
+  assign total = total_carry_in[38:1];
+  assign total_zero = (sum_4 ^ carry_4) == {38{1'b1}};
+
+  // Sum register
+  logic [36:0] sum_magnitude;
+  logic        sum_negative;
+  logic        sum_zero;
+  logic [9:0]  sum_position;
   logic        sum_nan;
   logic        sum_infinite;
   logic        sum_infinite_sign;
   logic        sum_first;
 
   always_ff @(posedge datapath_clk) begin
-    sum_value <= sum_4 + carry_4;
-    sum_exponent <= product_exponent;
-    sum_nan <= product_nan;
-    sum_infinite <= product_infinite;
-    sum_infinite_sign <= product_infinite_sign;
-    sum_first <= product_first;
+    sum_magnitude <= total[37] ? ~total_less[36:0] : total[36:0];
+    sum_negative <= total[37];
+    sum_zero <= total_zero;
+    sum_position <= {1'b0, term_largest} - 10'd123;
+    sum_nan <= term_nan;
+    sum_infinite <= term_infinite;
+    sum_infinite_sign <= term_infinite_sign;
+    sum_first <= term_first;
   end
 
   // Accumulate ring
   dot_accumulator u_accumulator (
     .clk                 (datapath_clk),
     .first               (sum_first),
-    .group_sum           (sum_value),
-    .group_exponent      (sum_exponent),
+    .group_magnitude     (sum_magnitude),
+    .group_negative      (sum_negative),
+    .group_zero          (sum_zero),
+    .group_position      (sum_position),
     .group_nan           (sum_nan),
     .group_infinite      (sum_infinite),
     .group_infinite_sign (sum_infinite_sign),
