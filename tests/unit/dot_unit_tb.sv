@@ -6,7 +6,7 @@ module dot_unit_tb;
 
   localparam int MAX_LINES = 1 << 17;
   localparam int MAX_RESULTS = 1 << 15;
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 7;
   localparam int TIMEOUT_CYCLES = 1 << 22;
 
   logic         clk;
@@ -133,6 +133,11 @@ module dot_unit_tb;
     end
     if (groups < 1 || lines < 4 * groups || lines % (4 * groups) != 0 || lines > MAX_LINES) begin
       $display("ERROR: %0d lines do not make whole blocks of %0d groups", lines, groups);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (dut.LATENCY != LATENCY) begin
+      $display("ERROR: the unit's latency is %0d, the bench expects %0d", dut.LATENCY, LATENCY);
       $display("BENCH FAIL");
       $finish;
     end
