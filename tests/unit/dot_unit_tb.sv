@@ -123,8 +123,8 @@ module dot_unit_tb;
   end
 
   initial begin
-    if (!$value$plusargs("in=%s", input_file) || !$value$plusargs("out=%s", output_file) || !$value$plusargs("groups=%d", groups) || !$value$plusargs("lines=%d", lines)) begin
-      $display("ERROR: +in, +out, +groups and +lines are required");
+    if (!$value$plusargs("in=%s", input_file) || !$value$plusargs("out=%s", output_file) || !$value$plusargs("groups=%d", groups) || !$value$plusargs("lines=%d", lines) || !$value$plusargs("results=%d", results)) begin
+      $display("ERROR: +in, +out, +groups, +lines and +results are required");
       $display("BENCH FAIL");
       $finish;
     end
@@ -136,12 +136,16 @@ module dot_unit_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    if (results != 4 * (lines / (4 * groups)) || results > MAX_RESULTS) begin
+      $display("ERROR: %0d results for %0d blocks", results, lines / (4 * groups));
+      $display("BENCH FAIL");
+      $finish;
+    end
     if (dut.LATENCY != LATENCY) begin
       $display("ERROR: the unit's latency is %0d, the bench expects %0d", dut.LATENCY, LATENCY);
       $display("BENCH FAIL");
       $finish;
     end
-    results = 4 * (lines / (4 * groups));
     $readmemh(input_file, operands, 0, lines - 1);
     $readmemh(output_file, expected, 0, results - 1);
     void'($urandom(seed));

@@ -27,10 +27,11 @@ for set in f8 g4; do
     status=1
     continue
   fi
-  lines=$(wc -l < "$cases/${set}_in.hex")
+  lines=$(grep -c '^[0-9a-fA-F]' "$cases/${set}_in.hex" || true)
+  results=$(grep -c '^[0-9a-fA-F]' "$cases/${set}_out.hex" || true)
   log=$build/$set.log
   timeout 300 "$build/obj/Vdot_unit_tb" +in="$cases/${set}_in.hex" +out="$cases/${set}_out.hex" \
-    +groups="$groups" +lines="$lines" +seed=1 > "$log" 2>&1 || true
+    +groups="$groups" +lines="$lines" +results="$results" +seed=1 > "$log" 2>&1 || true
   grep -v '^-' "$log" | tail -n 4
   if grep -qx 'BENCH PASS' "$log"; then
     echo "dot_unit $set: pass"
