@@ -136,16 +136,25 @@ module pass_seq #(
   assign a_ready = a_complete | (write_late & (write_tensor == TENSOR_A));
 
   // Pass start conditions
+  logic w1_row_complete;
+  logic w1_column_complete;
+  logic w2_row_complete;
+  logic w2_column_complete;
   logic start_ready;
+
+  assign w1_row_complete = weight_complete[W1_ROW];
+  assign w1_column_complete = weight_complete[W1_COLUMN];
+  assign w2_row_complete = weight_complete[W2_ROW];
+  assign w2_column_complete = weight_complete[W2_COLUMN];
 
   always_comb begin
     case (pass)
-      PASS_F1: start_ready = x_ready & weight_complete[W1_ROW] & link_idle;
-      PASS_F2: start_ready = a_ready & weight_complete[W2_ROW];
+      PASS_F1: start_ready = x_ready & w1_row_complete & link_idle;
+      PASS_F2: start_ready = a_ready & w2_row_complete;
       PASS_G2: start_ready = error_ready;
-      PASS_EH: start_ready = error_ready & weight_complete[W2_COLUMN] & link_idle;
+      PASS_EH: start_ready = error_ready & w2_column_complete & link_idle;
       PASS_G1: start_ready = a_ready;
-      PASS_EX: start_ready = weight_complete[W1_COLUMN];
+      PASS_EX: start_ready = w1_column_complete;
       default: start_ready = 1'b0;
     endcase
   end
@@ -351,7 +360,7 @@ module pass_seq #(
   logic batch_end;
 
   assign batch_start = (state == STATE_COPY) & control_done & control_run
-                     & x_ready & weight_complete[W1_ROW] & link_idle;
+                     & x_ready & w1_row_complete & link_idle;
   assign batch_end = pass_drained & (pass == PASS_EX);
 
   always_ff @(posedge clk) begin
@@ -494,9 +503,7 @@ module pass_seq #(
   end
 
   // Status, STATUS bits 10:1
-  assign core_status = {pass,
-                        weight_complete[W2_COLUMN], weight_complete[W2_ROW],
-                        weight_complete[W1_COLUMN], weight_complete[W1_ROW],
+  assign core_status = {pass, w2_column_complete, w2_row_complete, w1_column_complete, w1_row_complete,
                         error_complete, x_complete, state != STATE_COPY};
 
 endmodule

@@ -210,14 +210,16 @@ module transpose_unit #(
   assign write_fm_address = {write_block[2:0], write_count, write_block[4:3]};
 
   // Write data registers
-  logic [127:0] sm_word;
-  logic [127:0] fm_word;
-  logic         write_clk;
+  logic [7:0][127:0] write_rows;
+  logic [127:0]      sm_word;
+  logic [127:0]      fm_word;
+  logic              write_clk;
 
-  assign sm_word = buffer_rows[write_buffer][write_count];
+  assign write_rows = buffer_rows[write_buffer];
+  assign sm_word = write_rows[write_count];
 
   for (genvar j = 0; j < 8; j++) begin : g_column
-    assign fm_word[16*j +: 16] = buffer_rows[write_buffer][j][16*write_count +: 16];
+    assign fm_word[16*j +: 16] = write_rows[j][16*write_count +: 16];
   end
 
   clock_gate u_write_gate (
@@ -285,18 +287,25 @@ module transpose_unit #(
     mask_target_2 <= mask_target_1;
   end
 
-  logic [1:0][7:0][7:0] mask_bits;
+  // Mask row {block parity, sample} holds one bit per feature of the block
+  logic [15:0][7:0] mask_bits;
+  logic [7:0]       mask_word;
+  logic [7:0]       mask_row_bits;
+
+  for (genvar j = 0; j < 8; j++) begin : g_mask_element
+    assign mask_word[j] = mask_data[16*j +: 16] != 16'd0;
+  end
 
   always_ff @(posedge clk) begin
     if (mask_valid_2) begin
-      for (int j = 0; j < 8; j++) begin
-        mask_bits[mask_target_2[3]][mask_target_2[2:0]][j] <= mask_data[16*j +: 16] != 16'd0;
-      end
+      mask_bits[mask_target_2] <= mask_word;
     end
   end
 
+  assign mask_row_bits = mask_bits[{result_block[0], result_row}];
+
   for (genvar u = 0; u < DOT_UNITS; u++) begin : g_result_mask
-    assign result_mask[u] = mask_bits[result_block[0]][result_row][DOT_UNITS*result_group + u];
+    assign result_mask[u] = mask_row_bits[DOT_UNITS*result_group + u];
   end
 
 endmodule
