@@ -6,8 +6,8 @@
 module dot_accumulator (
   input  logic        clk,
   input  logic        first,
-  input  logic [36:0] group_magnitude,
-  input  logic        group_negative,
+  input  logic [37:0] group_sum,
+  input  logic [36:0] group_negated,
   input  logic        group_zero,
   input  logic [9:0]  group_position,
   input  logic        group_nan,
@@ -23,7 +23,10 @@ module dot_accumulator (
   // p is an FP32 exponent field (the group's is its largest exponent sum less
   // 123, signed), and with p the larger position F[i] weighs 2^(i + p - 189).
 
-  // Slot operand, +0 for the first group of a result
+  // Slot operand, +0 for the first group of a result. The first group masks the
+  // exponent as well, so that a ring register never written since reset
+  // cannot make the shift unknown in a four-state simulation.
+  logic [7:0]  slot_exponent;
   logic        slot_zero;
   logic        slot_special;
   logic        slot_nan;
@@ -31,12 +34,20 @@ module dot_accumulator (
   logic        slot_sign;
   logic [36:0] slot_field;
 
-  assign slot_zero = first | (result[30:23] == 8'd0);
-  assign slot_special = !first & (result[30:23] == 8'hff);
+  assign slot_exponent = first ? 8'd0 : result[30:23];
+  assign slot_zero = slot_exponent == 8'd0;
+  assign slot_special = slot_exponent == 8'hff;
   assign slot_nan = slot_special & (result[22:0] != 23'd0);
   assign slot_infinite = slot_special & (result[22:0] == 23'd0);
   assign slot_sign = !first & result[31];
   assign slot_field = slot_zero ? 37'd0 : {1'b1, result[22:0], 13'd0};
+
+  // Group operand
+  logic        group_negative;
+  logic [36:0] group_magnitude;
+
+  assign group_negative = group_sum[37];
+  assign group_magnitude = group_negative ? group_negated : group_sum[36:0];
 
   // Position compare. A zero operand is always the smaller one, whatever its
   // position, because a large nominal position would push every bit of the
@@ -47,8 +58,8 @@ module dot_accumulator (
   logic [9:0] distance;
   logic [5:0] shift;
 
-  assign slot_ahead = {2'b00, result[30:23]} - group_position;
-  assign group_ahead = group_position - {2'b00, result[30:23]};
+  assign slot_ahead = {2'b00, slot_exponent} - group_position;
+  assign group_ahead = group_position - {2'b00, slot_exponent};
   assign slot_larger = group_zero | (!slot_zero & !slot_ahead[9]);
   assign distance = slot_larger ? slot_ahead : group_ahead;
   assign shift = (distance[9:6] != 4'd0) ? 6'd63 : distance[5:0];
@@ -98,7 +109,7 @@ module dot_accumulator (
     align_small <= {small_shifted[62:1], small_lost != 37'd0};
     align_sign <= large_sign;
     align_subtract <= large_sign ^ small_sign;
-    align_position <= slot_larger ? {2'b00, result[30:23]} : group_position;
+    align_position <= slot_larger ? {2'b00, slot_exponent} : group_position;
     align_nan <= special_nan;
     align_infinite <= special_infinite;
     align_special_sign <= special_sign;

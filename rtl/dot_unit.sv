@@ -232,9 +232,9 @@ module dot_unit (
   dot_csa #(.WIDTH(38)) u_level_3 (.a(sum_2a), .b(carry_2a), .c(sum_2b), .sum(sum_3), .carry(carry_3));
   dot_csa #(.WIDTH(38)) u_level_4 (.a(sum_3), .b(carry_3), .c(carry_2b), .sum(sum_4), .carry(carry_4));
 
-  // Magnitude and sign of S. The pair adds to S - 1, so S comes with a carry in
-  // and -S is the complement of S - 1. S is zero exactly when the pair is
-  // bitwise complementary.
+  // S and -S. The pair adds to S - 1, so S comes with a carry in and -S is the
+  // complement of S - 1. S is zero exactly when the pair is bitwise
+  // complementary. The ring picks the magnitude, off this stage's critical path.
   logic [37:0] total_less;
   logic [38:0] total_carry_in;
   logic [37:0] total;
@@ -246,8 +246,8 @@ module dot_unit (
   assign total_zero = (sum_4 ^ carry_4) == {38{1'b1}};
 
   // Sum register
-  logic [36:0] sum_magnitude;
-  logic        sum_negative;
+  logic [37:0] sum_value;
+  logic [36:0] sum_negated;
   logic        sum_zero;
   logic [9:0]  sum_position;
   logic        sum_nan;
@@ -256,8 +256,8 @@ module dot_unit (
   logic        sum_first;
 
   always_ff @(posedge datapath_clk) begin
-    sum_magnitude <= total[37] ? ~total_less[36:0] : total[36:0];
-    sum_negative <= total[37];
+    sum_value <= total;
+    sum_negated <= ~total_less[36:0];
     sum_zero <= total_zero;
     sum_position <= {1'b0, term_largest} - 10'd123;
     sum_nan <= term_nan;
@@ -270,8 +270,8 @@ module dot_unit (
   dot_accumulator u_accumulator (
     .clk                 (datapath_clk),
     .first               (sum_first),
-    .group_magnitude     (sum_magnitude),
-    .group_negative      (sum_negative),
+    .group_sum           (sum_value),
+    .group_negated       (sum_negated),
     .group_zero          (sum_zero),
     .group_position      (sum_position),
     .group_nan           (sum_nan),
