@@ -362,6 +362,8 @@ module mlp_tile_tb;
     logic [31:0] value;
     int batch_cycles;
     int pass_cycles;
+    int copy_delay;
+    realtime finished;
 
     configure();
     release_resets();
@@ -412,10 +414,18 @@ module mlp_tile_tb;
 
     wait (dx_batch == batches);
     hold_writer_on = 1'b0;
+    finished = $realtime;
 
-    // Registers after the last batch
+    // Registers after the last batch. The core's values reach the register
+    // side at least every 16 cfg_clk cycles, so the count must be seen
+    // within that, the crossing and the reads.
     cfg_wait_for(REG_BATCH_COUNT, 32'hFFFFFFFF, 32'(batches - reset_base), 40,
                  "BATCH_COUNT after the last batch");
+    copy_delay = int'(($realtime - finished) / 10.0);
+    $display("BATCH_COUNT read %0d, %0d cfg_clk cycles after the last dX word", batches - reset_base, copy_delay);
+    if (copy_delay > 32)
+      fail($sformatf("BATCH_COUNT reached the register side %0d cfg_clk cycles after the last dX word, limit 32",
+                     copy_delay));
     cfg_wait_for(REG_STATUS, 32'h7FF, hold_bits[batches - 1] ? 32'h0F0 : 32'h0, 40,
                  "STATUS after the last batch");
     cfg_expect(REG_CONTROL, 32'h3, control_written, "CONTROL after the last batch");
