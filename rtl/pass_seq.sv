@@ -118,9 +118,9 @@ module pass_seq #(
   end
 
   // Store completion
-  // A tensor counts as ready once its last write-out has at most five words to
-  // go, because the first broadcast read of a pass that starts now reaches the
-  // macro six cycles later, after the last write.
+  // A tensor counts as ready once the write-out of its last block has reached
+  // word 2. The first broadcast read of a pass that starts now reaches the
+  // macro seven cycles later, the cycle after word 7 is written.
   logic [3:0] weight_complete;
   logic       x_complete;
   logic       error_complete;
