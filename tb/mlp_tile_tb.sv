@@ -177,7 +177,7 @@ module mlp_tile_tb;
     monitors_on = 1'b1;
     #(core_period / 4.0);
     core_rst_n = 1'b1;
-    @(posedge cfg_clk);
+    repeat (4) @(posedge cfg_clk);
     #2.5;
     cfg_rst_n = 1'b1;
     repeat (20) @(posedge cfg_clk);
@@ -436,6 +436,9 @@ module mlp_tile_tb;
                      pass_cycles, 16384 / dot_units));
 
     if (probes_on) begin
+      $display("STATUS probes applied in F1 to EX: %0d %0d %0d %0d %0d %0d", probes_applied[PASS_F1],
+               probes_applied[PASS_F2], probes_applied[PASS_G2], probes_applied[PASS_EH], probes_applied[PASS_G1],
+               probes_applied[PASS_EX]);
       for (int p = PASS_F1; p <= PASS_EX; p++) begin
         if (probes_applied[p] == 0 && !(p == PASS_F1 && (batches < 2 || order_test)))
           fail($sformatf("no STATUS probe applied in pass %0d", p));

@@ -94,8 +94,8 @@ always @(posedge core_clk) begin
   end
 end
 
-// Stream rules on the tile's outputs: once valid is high, valid, data and
-// last hold until the word is taken
+// Stream rules on the tile's outputs. Once valid is high, valid, data and
+// last hold until the word is taken.
 
 logic out_held = 1'b0;
 logic [128:0] out_last_word = '0;
@@ -126,7 +126,7 @@ always @(posedge core_clk) begin : stream_rules
   grad_last_word <= {opt_grad_last, opt_grad_data};
 end
 
-// Register port: no ack without a request
+// No ack without a request
 
 int request_idle = 0;
 bit cfg_monitors_on = 1'b0;

@@ -281,7 +281,7 @@ function automatic void build_loads(input int first);
   end
 endfunction
 
-// Store sent at each position of a load: 0 W1 row, 1 W1 column, 2 W2 row, 3 W2 column
+// Store sent at each position of a load (0 W1 row, 1 W1 column, 2 W2 row, 3 W2 column)
 function automatic int store_at(input int load, input int position);
   int order [4];
   order = '{2, 3, 0, 1};
@@ -480,7 +480,7 @@ always @(posedge core_clk) begin : optimizer_gradients
   opt_grad_ready <= sink_ready(PORT_GRAD);
 end
 
-// Watchdogs: any transfer resets the idle count, and every run has a cycle limit
+// Watchdogs. Any transfer resets the idle count, and every run has a cycle limit.
 
 longint idle_cycles = 0;
 longint cycle_limit = 200000;
