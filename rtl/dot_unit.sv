@@ -208,29 +208,58 @@ module dot_unit (
     assign signed_term[lane] = {{4{term_sign[lane]}}, term_value[lane]};
   end
 
-  // Nine operands to two in four levels
+  // Nine operands to two in four carry-save levels, modulo 2^38. The levels are
+  // written out here rather than in a submodule, so that synthesis sees the
+  // whole tree in one module when it keeps the hierarchy.
+  logic [37:0] bias_term;
   logic [37:0] sum_1a;
-  logic [37:0] carry_1a;
   logic [37:0] sum_1b;
-  logic [37:0] carry_1b;
   logic [37:0] sum_1c;
-  logic [37:0] carry_1c;
   logic [37:0] sum_2a;
-  logic [37:0] carry_2a;
   logic [37:0] sum_2b;
-  logic [37:0] carry_2b;
   logic [37:0] sum_3;
-  logic [37:0] carry_3;
   logic [37:0] sum_4;
+  logic [37:0] majority_1a;
+  logic [37:0] majority_1b;
+  logic [37:0] majority_1c;
+  logic [37:0] majority_2a;
+  logic [37:0] majority_2b;
+  logic [37:0] majority_3;
+  logic [37:0] majority_4;
+  logic [37:0] carry_1a;
+  logic [37:0] carry_1b;
+  logic [37:0] carry_1c;
+  logic [37:0] carry_2a;
+  logic [37:0] carry_2b;
+  logic [37:0] carry_3;
   logic [37:0] carry_4;
 
-  dot_csa #(.WIDTH(38)) u_level_1a (.a(signed_term[0]), .b(signed_term[1]), .c(signed_term[2]), .sum(sum_1a), .carry(carry_1a));
-  dot_csa #(.WIDTH(38)) u_level_1b (.a(signed_term[3]), .b(signed_term[4]), .c(signed_term[5]), .sum(sum_1b), .carry(carry_1b));
-  dot_csa #(.WIDTH(38)) u_level_1c (.a(signed_term[6]), .b(signed_term[7]), .c({{33{term_bias[4]}}, term_bias}), .sum(sum_1c), .carry(carry_1c));
-  dot_csa #(.WIDTH(38)) u_level_2a (.a(sum_1a), .b(carry_1a), .c(sum_1b), .sum(sum_2a), .carry(carry_2a));
-  dot_csa #(.WIDTH(38)) u_level_2b (.a(carry_1b), .b(sum_1c), .c(carry_1c), .sum(sum_2b), .carry(carry_2b));
-  dot_csa #(.WIDTH(38)) u_level_3 (.a(sum_2a), .b(carry_2a), .c(sum_2b), .sum(sum_3), .carry(carry_3));
-  dot_csa #(.WIDTH(38)) u_level_4 (.a(sum_3), .b(carry_3), .c(carry_2b), .sum(sum_4), .carry(carry_4));
+  assign bias_term = {{33{term_bias[4]}}, term_bias};
+
+  assign sum_1a = signed_term[0] ^ signed_term[1] ^ signed_term[2];
+  assign majority_1a = (signed_term[0] & signed_term[1]) | (signed_term[0] & signed_term[2]) | (signed_term[1] & signed_term[2]);
+  assign carry_1a = {majority_1a[36:0], 1'b0};
+  assign sum_1b = signed_term[3] ^ signed_term[4] ^ signed_term[5];
+  assign majority_1b = (signed_term[3] & signed_term[4]) | (signed_term[3] & signed_term[5]) | (signed_term[4] & signed_term[5]);
+  assign carry_1b = {majority_1b[36:0], 1'b0};
+  assign sum_1c = signed_term[6] ^ signed_term[7] ^ bias_term;
+  assign majority_1c = (signed_term[6] & signed_term[7]) | (signed_term[6] & bias_term) | (signed_term[7] & bias_term);
+  assign carry_1c = {majority_1c[36:0], 1'b0};
+
+  assign sum_2a = sum_1a ^ carry_1a ^ sum_1b;
+  assign majority_2a = (sum_1a & carry_1a) | (sum_1a & sum_1b) | (carry_1a & sum_1b);
+  assign carry_2a = {majority_2a[36:0], 1'b0};
+  assign sum_2b = carry_1b ^ sum_1c ^ carry_1c;
+  assign majority_2b = (carry_1b & sum_1c) | (carry_1b & carry_1c) | (sum_1c & carry_1c);
+  assign carry_2b = {majority_2b[36:0], 1'b0};
+
+  assign sum_3 = sum_2a ^ carry_2a ^ sum_2b;
+  assign majority_3 = (sum_2a & carry_2a) | (sum_2a & sum_2b) | (carry_2a & sum_2b);
+  assign carry_3 = {majority_3[36:0], 1'b0};
+
+  assign sum_4 = sum_3 ^ carry_3 ^ carry_2b;
+  assign majority_4 = (sum_3 & carry_3) | (sum_3 & carry_2b) | (carry_3 & carry_2b);
+  assign carry_4 = {majority_4[36:0], 1'b0};
 
   // S and -S. The pair adds to S - 1, so S comes with a carry in and -S is the
   // complement of S - 1. S is zero exactly when the pair is bitwise

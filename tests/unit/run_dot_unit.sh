@@ -12,7 +12,6 @@ sources=(
   "$root/tests/unit/dot_unit_tb.sv"
   "$root/tests/unit/icg_model.sv"
   "$root/rtl/clock_gate.sv"
-  "$root/rtl/dot_csa.sv"
   "$root/rtl/dot_multiplier.sv"
   "$root/rtl/dot_lzc.sv"
   "$root/rtl/dot_accumulator.sv"
