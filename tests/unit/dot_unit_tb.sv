@@ -48,34 +48,51 @@ module dot_unit_tb;
   int           results;
   int           seed;
   int           cycle;
-  int           last_cycle [$];
+  int           pending_cycle [$];
+  int           pending_index [$];
   int           received;
   int           errors;
   logic         checking;
 
   // One clock cycle of input. The inputs change a clock-to-output delay after
-  // the edge, so they never race the gated clock in the simulator.
-  task automatic present(input logic valid, input logic first, input logic last, input logic [255:0] data);
+  // the edge, so they never race the gated clock in the simulator. A last group
+  // records its cycle and the index of its expected result. A reset drops every
+  // result that would appear after the cycle in which it is asserted.
+  task automatic present(input logic valid, input logic first, input logic last, input logic [255:0] data, input int index, input logic reset);
     @(posedge clk);
     cycle = cycle + 1;
     #0.05;
+    rst = reset;
     operand_valid = valid;
     operand_first = first;
     operand_last = last;
     broadcast = data[255:128];
     stationary = data[127:0];
-    if (valid && last) begin
-      last_cycle.push_back(cycle);
+    if (reset) begin
+      while (pending_cycle.size() > 0 && pending_cycle[$] + LATENCY > cycle) begin
+        void'(pending_cycle.pop_back());
+        void'(pending_index.pop_back());
+      end
+    end else if (valid && last) begin
+      pending_cycle.push_back(cycle);
+      pending_index.push_back(index);
     end
   endtask
 
   // Idle cycle with junk on every qualified input
-  task automatic idle();
+  task automatic idle(input logic reset);
     logic [255:0] junk;
     for (int i = 0; i < 8; i++) begin
       junk[32*i +: 32] = $urandom();
     end
-    present(1'b0, junk[0], junk[1], junk);
+    present(reset, junk[0], junk[1], junk, -1, reset);
+  endtask
+
+  // Block b, line 4g + k is group g of slot k
+  task automatic present_block(input int block);
+    for (int line = 0; line < 4 * groups; line++) begin
+      present(1'b1, line / 4 == 0, line / 4 == groups - 1, operands[block * 4 * groups + line], 4 * block + line % 4, 1'b0);
+    end
   endtask
 
   function automatic int gap_length();
@@ -98,14 +115,14 @@ module dot_unit_tb;
         $display("ERROR cycle %0d: result_valid is unknown", cycle);
         errors++;
       end else if (result_valid) begin
-        if (last_cycle.size() == 0) begin
+        if (pending_cycle.size() == 0) begin
           $display("ERROR cycle %0d: result with no last group in flight", cycle);
           errors++;
         end else begin
           int presented;
           int index;
-          presented = last_cycle.pop_front();
-          index = received % results;
+          presented = pending_cycle.pop_front();
+          index = pending_index.pop_front();
           if (cycle - presented != LATENCY) begin
             $display("ERROR cycle %0d: result %0d after %0d cycles, expected %0d", cycle, received, cycle - presented, LATENCY);
             errors++;
@@ -155,35 +172,44 @@ module dot_unit_tb;
     errors = 0;
     checking = 1'b0;
     scan_en = 1'b0;
-    rst = 1'b1;
     for (int i = 0; i < 4; i++) begin
-      idle();
+      idle(1'b1);
     end
-    rst = 1'b0;
     checking = 1'b1;
     for (int i = 0; i < 3; i++) begin
-      idle();
+      idle(1'b0);
     end
 
     // Blocks back to back, then with random gaps between blocks
     for (int pass = 0; pass < 2; pass++) begin
       for (int block = 0; block < results / 4; block++) begin
-        for (int line = 0; line < 4 * groups; line++) begin
-          present(1'b1, line / 4 == 0, line / 4 == groups - 1, operands[block * 4 * groups + line]);
-        end
+        present_block(block);
         if (pass == 1) begin
           for (int i = gap_length(); i > 0; i--) begin
-            idle();
+            idle(1'b0);
           end
         end
       end
     end
+
+    // A reset while block 0's results leave: slots 0 and 1 come out before it,
+    // slots 2 and 3 are dropped, and so are the groups presented during it.
+    // Block 0 then starts again in the first cycle after the reset.
+    present_block(0);
+    for (int i = 0; i < LATENCY - 3; i++) begin
+      idle(1'b0);
+    end
+    for (int i = 0; i < 3; i++) begin
+      idle(1'b1);
+    end
+    present_block(0);
+
     for (int i = 0; i < LATENCY + 8; i++) begin
-      idle();
+      idle(1'b0);
     end
 
-    $display("%0d of %0d results received, %0d errors", received, 2 * results, errors);
-    if (received == 2 * results && last_cycle.size() == 0 && errors == 0) begin
+    $display("%0d of %0d results received, %0d errors", received, 2 * results + 6, errors);
+    if (received == 2 * results + 6 && pending_cycle.size() == 0 && errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
