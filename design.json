@@ -27,7 +27,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/mlp_model.py",
+  "model": "model/mlp.py",
   "macros": ["fakeram7_256x256", "fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},

@@ -3,7 +3,7 @@
 // Every stream port is a registered port at the pins, and the register block
 // runs on cfg_clk with its own crossings into core_clk.
 module mlp_tile #(
-  parameter int DOT_UNITS = 4
+  parameter int DOT_UNITS = 2
 ) (
   // Clocks, resets and test
   input  logic         core_clk,
