@@ -195,3 +195,68 @@ that drives its chip enable, so an idle macro gets no clock edges. In a pass onl
 two to five of the ten macros work (for example X sample-major and W1 row in F1,
 with the A store writing a block every 128 cycles), which keeps the macros'
 Liberty power small next to the stated macro power.
+
+Size and throughput
+-------------------
+
+``DOT_UNITS`` was set at the first synthesis, from the cell count by module. A
+dot-product unit maps to about 12,000 cells, most of them in the 62-bit window
+of its accumulator and the 280-bit register of its alignment stage. With four
+units the tile maps to about 73,600 cells and with two to about 49,000, so two
+units come nearest the planned 50,000 and the RTL is built with two. The counts
+are in the run records.
+
+With two units a result tile is two rows by four columns. An F or E pass has 256
+tiles of 32 cycles and a G pass 512 tiles of 16, so every pass issues for 8,192
+cycles. The limits of requirement 6 scale with the unit count:
+
+================================= ========= ============== =====================
+Figure                            Limit     With two units Measured (workload)
+================================= ========= ============== =====================
+Pass, times ``DOT_UNITS``         16,384    8,192          8,192
+Batch, times ``DOT_UNITS``        102,400   51,200         49,286
+Error to gradient (requirement 7) 36        36             34
+================================= ========= ============== =====================
+
+A batch is six passes of 8,192 cycles, 17 to 23 cycles for each pass change, the
+wait for the last error word before G2, and about 46 cycles from EX to the next
+F1 for the CONTROL copy. The pass figure has no slack at all: a single stall of
+issue in a pass breaks it. Issue stalls only when the output queue is full, which
+needs a neighbour that does not answer at once, so the figure is measured with
+neighbours that do.
+
+Pipeline
+--------
+
+A chunk read leaves the sequencer five cycles ahead of the broadcast read that
+uses it, so a tile can wait at its boundary for output credits without
+disturbing the chunk registers. The dot-product unit takes seven cycles from its
+operands to its result: product, alignment and sum registers for the group, then
+the four-stage accumulate ring. The group needs three stages because no product
+can be shifted until the largest exponent of the group is known, and at SS the
+exponent maximum, the shift, the carry-save tree and the final adder do not fit
+in two cycles.
+
+The path of requirement 7 starts in the cycle in which the last ``loss_err``
+word is accepted (cycle 0). G2 can read dY only after the last block's
+feature-major writes, because the macro has one port, and every gradient sums all
+32 samples. The first tile's stationary chunks come from the A feature-major
+macro and are read while the last error words arrive, so they hold nothing up.
+Counted from the RTL's registers:
+
+============================================= ====== ==============
+Register stage                                Cycles Ends in cycle
+============================================= ====== ==============
+``loss_err`` port output register             1      1
+Transpose block complete (row 7 written)      1      2
+dY feature-major writes, words 0 to 7         8      10
+G2 slot-0 broadcast reads, cycles 11 to 23    13     23
+Macro read data                               1      24
+Broadcast register                            1      25
+Product, alignment and sum registers          3      28
+Accumulate ring                               4      32
+Output queue entry                            1      33
+``opt_grad`` port register, valid high        1      34
+============================================= ====== ==============
+
+The workload run measures 34 cycles, which leaves two cycles against the limit.
