@@ -263,7 +263,12 @@ with the clock running.
 A core reset alone abandons the batch. All six stores become empty and every
 window opens. The sequencer, the output queue and the ports go idle, and words
 held in the ports are dropped. ``enc_tile_reset``, ``loss_tile_reset`` and
-``opt_tile_reset`` are high for exactly the cycles in which the core is in reset.
+``opt_tile_reset`` are high for exactly the cycles in which the core's registers
+hold their reset values. Every ``ready`` and ``valid`` output of the core's ports
+goes low one cycle earlier, in the cycle in which the synchronized reset is first
+seen, so no transfer completes at the edge that resets the logic behind a port.
+At the end of the reset the tile-reset outputs fall, and the ports may raise
+``ready``, at the same edge.
 When a neighbour sees its tile reset, it must drop any partly sent or partly
 received tensor and start every stream again at its first word once the signal
 falls. The encoder then sends a complete feature tensor, and the optimizer loads
