@@ -289,12 +289,38 @@ module mlp_tile_tb;
   // the reset or by a write that is in progress when the core leaves it.
   int reset_base = 0;
 
-  task automatic core_reset_pulse(input string where, input bit write_at_release);
+  // An input counts only while its neighbour offers a word
+  function automatic logic [5:0] transfers_now();
+    return handshake_now & {enc_feat_valid, loss_err_valid, opt_w_valid, 3'b111};
+  endfunction
+
+  // The pin falls a quarter period into a cycle in which every ready and
+  // valid output named in lined_up is high. Named outputs are held by their
+  // neighbours until the tile reset rises, so they are still high in the next
+  // cycle, the last one before the ports must go quiet.
+  task automatic core_reset_pulse(input string where, input bit write_at_release, input logic [5:0] lined_up);
     logic [31:0] control;
-    @(posedge core_clk);
-    #(core_period / 4.0);
+    int waited;
+    sinks_held[PORT_GRAD] = lined_up[0];
+    sinks_held[PORT_DX] = lined_up[1];
+    sinks_held[PORT_OUT] = lined_up[2];
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      waited++;
+    end while ((transfers_now() & lined_up) !== lined_up && waited < 4000);
+    if ((transfers_now() & lined_up) !== lined_up)
+      fail($sformatf("ready and valid %06b never reached %06b before the reset %s", transfers_now(), lined_up, where));
     core_rst_n = 1'b0;
     $display("core reset asserted %s at cycle %0d", where, cycle);
+    fork
+      begin
+        wait (enc_tile_reset);
+        sinks_held = '0;
+        errors_paused = 1'b0;
+      end
+    join_none
     repeat (6) @(posedge cfg_clk);
     reset_base = dx_batch;
     control = control_for(reset_base);
@@ -360,6 +386,7 @@ module mlp_tile_tb;
   // Main sequence
   initial begin : main
     logic [31:0] value;
+    logic [31:0] status;
     int batch_cycles;
     int pass_cycles;
     int copy_delay;
@@ -388,15 +415,35 @@ module mlp_tile_tb;
     end
 
     if (test_name == "core_reset") begin
+      // A backlog of error words, so that they are offered while an output
+      // word waits
       wait (err_batch == 0 && err_word >= 100);
-      core_reset_pulse("during the error return of batch 0", 1'b0);
-      wait (grad_batch == 0 && grad_tensor == 0 && grad_word >= 1000);
-      core_reset_pulse("during dW2 and the W2 row load of batch 0", 1'b1);
+      errors_paused = 1'b1;
+      wait (out_word >= err_word + 8);
+      sinks_held[PORT_OUT] = 1'b1;
+      wait (loss_out_valid);
+      errors_paused = 1'b0;
+      core_reset_pulse("during the error return of batch 0", 1'b0, 6'b010100);
+      wait (grad_batch == 0 && grad_tensor == 0 && grad_word >= 64);
+      core_reset_pulse("during dW2 and the W2 row load of batch 0", 1'b1, 6'b001001);
       wait (feat_batch == 1 && feat_word >= 100);
-      core_reset_pulse("during the feature load of batch 1", 1'b0);
+      core_reset_pulse("during the feature load of batch 1", 1'b0, 6'b100010);
+
+      // Mid-EH while the optimizer offers a W2 column beat that waits for its
+      // window. Every store must reopen, so that the optimizer can reload all
+      // four from the first beat and the next batch runs.
+      wait (ev_dw2_last[0] >= 0 && grad_tensor == 1 && grad_word == 0 && cycle > ev_dw2_last[0] + 2000);
+      cfg_read(REG_STATUS, status);
+      if (status[10:8] !== 3'(PASS_EH))
+        fail($sformatf("STATUS reads pass %0d before the reset in EH", status[10:8]));
+      while (!(opt_w_valid && !opt_w_ready && opt_load == 1 && store_at(opt_load, opt_store) == 3))
+        @(posedge core_clk);
+      core_reset_pulse("during EH of batch 0 with a W2 column beat waiting", 1'b0, 6'b000000);
+      wait (dx_batch == 1);
+      $display("batch 0 complete after the reset in EH, %0d weight loads of %0d sent", opt_load, load_count);
       while (!(opt_load == 1 && store_at(1, opt_store) == 1 && opt_beat >= 100))
         @(posedge core_clk);
-      core_reset_pulse("during the W1 column load of batch 1", 1'b0);
+      core_reset_pulse("during the W1 column load of batch 1", 1'b0, 6'b001000);
     end
 
     if (test_name == "cfg_reset") begin
@@ -442,6 +489,17 @@ module mlp_tile_tb;
       for (int p = PASS_F1; p <= PASS_EX; p++) begin
         if (probes_applied[p] == 0 && !(p == PASS_F1 && (batches < 2 || order_test)))
           fail($sformatf("no STATUS probe applied in pass %0d", p));
+      end
+    end
+
+    // The quiet-cycle check of the core resets must have met every ready and
+    // valid output high just before some reset
+    if (test_name == "core_reset") begin
+      $display("%0d core resets checked, ready and valid outputs high two cycles before one: %06b",
+               quiet_checks, handshake_armed);
+      for (int i = 0; i < 6; i++) begin
+        if (!handshake_armed[i])
+          fail($sformatf("%s was never high just before a core reset", handshake_names[i]));
       end
     end
 

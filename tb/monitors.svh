@@ -39,12 +39,28 @@ int pin_edges = 0;
 logic tile_reset_sample = 1'b0;
 longint reset_fall_cycle = -1;
 
+// Ready and valid outputs of the core's ports, in the order of handshake_names
+wire [5:0] handshake_now = {enc_feat_ready, loss_err_ready, opt_w_ready, loss_out_valid, enc_err_valid,
+                            opt_grad_valid};
+string handshake_names [6] = '{"opt_grad_valid", "enc_err_valid", "loss_out_valid", "opt_w_ready",
+                               "loss_err_ready", "enc_feat_ready"};
+logic [5:0] handshake_sample = '0;
+logic [5:0] handshake_before = '0;
+logic [2:0] offer_sample = '0;
+logic [2:0] offer_before = '0;
+logic [5:0] handshake_armed = '0;
+int quiet_checks = 0;
+
 always @(posedge core_clk) begin : core_reset_monitor
   int edges;
   edges = (core_rst_n !== pin_sample) ? 1 : pin_edges + 1;
   pin_sample <= core_rst_n;
   pin_edges <= edges;
   tile_reset_sample <= enc_tile_reset;
+  handshake_sample <= handshake_now;
+  handshake_before <= handshake_sample;
+  offer_sample <= {enc_feat_valid, loss_err_valid, opt_w_valid};
+  offer_before <= offer_sample;
   if (monitors_on) begin
     if (enc_tile_reset !== loss_tile_reset || enc_tile_reset !== opt_tile_reset)
       fail($sformatf("tile reset outputs differ: enc %b, loss %b, opt %b",
@@ -63,6 +79,22 @@ always @(posedge core_clk) begin : core_reset_monitor
     if (edges > 4 && enc_tile_reset !== !core_rst_n)
       fail($sformatf("enc_tile_reset is %b %0d edges after core_rst_n went to %b",
                      enc_tile_reset, edges, core_rst_n));
+
+    // Every ready and valid output is already low in the cycle before the
+    // tile-reset outputs rise, the cycle in which the synchronized reset is
+    // first seen. A bit that was high the cycle before that shows the check
+    // could have failed.
+    if (enc_tile_reset && !tile_reset_sample) begin
+      quiet_checks++;
+      handshake_armed |= handshake_before;
+      $display({"core reset seen at cycle %0d: ready and valid %06b two cycles before the tile reset, %06b one cycle ",
+                "before, words offered to the tile %03b and %03b"},
+               cycle, handshake_before, handshake_sample, offer_before, offer_sample);
+      for (int i = 0; i < 6; i++) begin
+        if (handshake_sample[i])
+          fail($sformatf("%s high in the cycle before the tile reset rose", handshake_names[i]));
+      end
+    end
 
     // No port accepts or offers while the core is in reset
     if (enc_tile_reset && (enc_feat_ready || loss_err_ready || opt_w_ready

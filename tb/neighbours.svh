@@ -88,12 +88,17 @@ always @(posedge core_clk) begin
   end
 end
 
+// The core reset test holds outputs and pauses the error answers to line
+// traffic up with a reset
+bit [5:0] sinks_held = '0;
+bit errors_paused = 1'b0;
+
 function automatic bit source_gate(input int port);
   return !random_streams || chance(port_rate[port]);
 endfunction
 
 function automatic bit sink_ready(input int port);
-  return !random_streams || chance(port_rate[port]);
+  return !sinks_held[port] && (!random_streams || chance(port_rate[port]));
 endfunction
 
 // Encoder: features out
@@ -242,7 +247,7 @@ always @(posedge core_clk) begin : loss_unit
     // Error word n only once output word n has arrived
     if (!held)
       offer = neighbours_on && eb < batches && (yb > eb || (yb == eb && yw > ew))
-              && cycle >= err_release[ew] && source_gate(PORT_ERR);
+              && cycle >= err_release[ew] && !errors_paused && source_gate(PORT_ERR);
   end
   out_batch <= yb;
   out_word <= yw;
