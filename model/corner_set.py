@@ -119,6 +119,8 @@ S_NAN = 24
 S_GRADIENT = tuple(range(8, 24))  # G2 and G1 designs, probe 1.0
 S_HUGE = 25                   # G probe 2^127 (G2) and 2.0 (G1)
 S_TINY = 26                   # G probe 2^-100 (G2) and 2^-30 (G1)
+S_LZC = (tuple(range(3, 8)), tuple(range(8, 16)), tuple(range(16, 24)), tuple(range(27, 32)))
+O_LZC = tuple(range(2, 16)) + tuple(range(17, 24)) + (25, 26, 27)
 
 F1_DESIGNS = [
     (U_INF_DEAD, BF16_CARRY),
@@ -194,6 +196,62 @@ G1_DESIGNS = [
     {"groups": CANCEL_ACROSS},
     {"groups": TIE_DOWN_ACROSS},
 ]
+
+
+# Leading-one positions of the accumulator. Each O_LZC error row is a chain of
+# four groups that the G probe units meet with A = 1.0 in G2, so the same chain
+# runs in unit 0 (column U_G2_PROBE) and unit 1 (column U_G1_PROBE). The
+# accumulator adds a group exactly in a window of 62 bits, F[62:1], where the
+# operand with the higher position has its leading bit at F[62]. The position
+# of the accumulator is its FP32 exponent, that of a group its largest
+# exponent sum less 123, which puts a lone product of value 2^e at position
+# e + 131 and its leading bit at F[58]. A result R then has its leading one at
+# L = log2(R) - p + 189 for the higher position p.
+
+def _low(k, position):
+    """Positions 2 to 25: a group of S = 1 at 2^k, 37 positions above the
+    accumulator -(2^k - 2^j), leaves 2^j in the accumulator's own bits."""
+    j = k - 26 + position
+    setup = [neg(power(k)), power(j)]
+    event = [power(k + 32), neg(power(k + 32)), power(k)]
+    return setup, event, j
+
+
+def _step(a, position):
+    """Groups that move an accumulator of 2^a (or 1.5 and 1.75 times it, as
+    noted) to a leading one at position, and the exponent left behind."""
+    if position <= 57:
+        # -2^a + 2^(a - 58 + L) sits 4 positions above 2^a and leaves 2^(a - 58 + L)
+        return [neg(power(a)), power(a - 58 + position)], a - 58 + position
+    if position == 58:
+        # from 1.5 * 2^a: minus 1.5 * 2^(a - 1) leaves 1.5 * 2^(a - 1)
+        return [neg(power(a - 1) | 0x40)], a - 1
+    if position == 59:
+        # minus 2^(a - 2) leaves 1.5 * 2^(a - 1)
+        return [neg(power(a - 2))], a - 1
+    if position == 60:
+        # minus 2^(a - 3) leaves 1.75 * 2^(a - 1)
+        return [neg(power(a - 3))], a - 1
+    if position == 61:
+        return [neg(power(a - 33))], a
+    if position == 62:
+        return [power(a - 33)], a
+    # from 1.75 * 2^a: four times 2^(a - 4) carry into 2^(a + 1)
+    return [power(a - 4)] * 4, a + 1
+
+
+def lzc_chains():
+    """Four groups per O_LZC row that reach every leading-one position from 2 to 63."""
+    tails = [(62, 61), (60, 63), (59, 58)]
+    tails += [(position, position - 1) for position in range(57, 26, -2)]
+    tails += [(57, 57)] * (len(O_LZC) - len(tails))
+    chains = []
+    for row, (first, second) in enumerate(tails):
+        setup, event, a = _low(-32, row + 2)
+        third, a = _step(a, first)
+        fourth, a = _step(a, second)
+        chains.append([setup, event, third, fourth])
+    return chains
 
 
 def place(design, lanes):
@@ -341,6 +399,9 @@ def corner_inputs(rng):
     x[I_G2_PROBE][S_TINY] = power(-100)
     x[I_G1_PROBE][S_HUGE] = ONE
     x[I_G1_PROBE][S_TINY] = ONE
+    for s in S_LZC[0] + S_LZC[3]:
+        x[I_G2_PROBE][s] = ONE
+        x[I_G1_PROBE][s] = ONE
 
     # Error rows that are zero off their design sample
     for o in O_EH + (O_EH_OVERFLOW,):
@@ -369,12 +430,20 @@ def corner_inputs(rng):
     # G2 designs against the G2 probe unit
     lanes = [S_GRADIENT[:8], S_GRADIENT[8:]]
     for o, design in zip(O_G2, G2_DESIGNS):
-        for s in S_GRADIENT + (S_HUGE, S_TINY):
+        for s in S_GRADIENT + (S_HUGE, S_TINY) + S_LZC[0] + S_LZC[3]:
             dy[o][s] = 0
         for s, value in place(design.get("groups", []), lanes).items():
             dy[o][s] = value
         dy[o][S_HUGE] = design.get("huge", 0)
         dy[o][S_TINY] = design.get("tiny", 0)
+
+    # Leading-one chains, and a subnormal error that G2 meets with an infinite A
+    for o, chain in zip(O_LZC, lzc_chains()):
+        dy[o] = [0] * 32
+        for samples, group in zip(S_LZC, chain):
+            for s, value in zip(samples, group):
+                dy[o][s] = value
+    dy[O_LZC[0]][S_INF] = 0x0001
 
     # G1 probe error, then G1 designs in the feature rows
     for s in S_GRADIENT:
