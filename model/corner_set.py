@@ -1,6 +1,8 @@
 """Weights, features and errors of the corner-case batches."""
 
-from arith import bf16_from_float, bf16_to_float
+import random
+
+from arith import BF16_NAN, bf16_from_float, bf16_to_float
 
 ONE = 0x3F80
 MINUS_ONE = 0xBF80
@@ -121,6 +123,22 @@ S_HUGE = 25                   # G probe 2^127 (G2) and 2.0 (G1)
 S_TINY = 26                   # G probe 2^-100 (G2) and 2^-30 (G1)
 S_LZC = (tuple(range(3, 8)), tuple(range(8, 16)), tuple(range(16, 24)), tuple(range(27, 32)))
 O_LZC = tuple(range(2, 16)) + tuple(range(17, 24)) + (25, 26, 27)
+
+# Lane batches: the corner batches after the first two plant an infinity or a
+# NaN in each lane of each dot-product unit, four sample lanes at a time.
+U_LANE = tuple(range(56, 64))      # one unit per lane, infinite A on the lane samples
+U_STATIONARY = (26, 27)            # infinite A on the lane samples, for G2
+I_LANE = tuple(range(52, 60))      # -inf at one lane sample each, two per sample
+I_KILL = 60                        # -2^40 on every other unit at the F2 sample
+I_BIG = 61                         # 2^127 at the F2 sample, overflows on U_LANE
+I_SELECT = (34, 35, 36, 37, 38, 39) + tuple(range(42, 52))  # pick one lane in EX and G1
+O_SELECT = tuple(range(2, 16)) + (17, 18)                   # pick one lane in F2
+O_BIG = 19                         # 2^127 error that overflows dH on U_LANE
+I_PICK = (62, 63)                  # with I_BIG, leave one U_LANE unit alive
+LANE_SAMPLES = ((0, 1, 2, 3), (4, 5, 6, 7))
+NAN_SAMPLES = ((8, 9, 10, 11), (12, 13, 14, 15))
+F2_SAMPLES = (12, 16)
+LANE_SEED = 606
 
 F1_DESIGNS = [
     (U_INF_DEAD, BF16_CARRY),
@@ -361,7 +379,107 @@ def corner_weights(rng):
         w2[o][U_G1_PROBE] = 0
         w2[o][U_G2_PROBE] = 0
     w2[O_G1_PROBE][U_G1_PROBE] = ONE
+    lane_weights(w1, w2)
     return w1, w2
+
+
+def lane_weights(w1, w2):
+    """Weights that the lane batches need, zero or finite wherever the first two batches meet them."""
+    magnitude = Palette(random.Random(LANE_SEED)).positive
+
+    # Lane features give every unit -inf, U_LANE and U_STATIONARY +inf, and
+    # the two U_LANE units of their own sample NaN
+    for k, feature_pair in enumerate(zip(I_LANE[0::2], I_LANE[1::2])):
+        for i in feature_pair:
+            for h in range(64):
+                w1[h][i] = magnitude(110, 126)
+            for h in U_LANE + U_STATIONARY:
+                w1[h][i] = neg(magnitude(110, 126))
+            for h in U_LANE[2 * k:2 * k + 2]:
+                w1[h][i] = 0
+
+    # F2 sample: U_LANE overflows to +inf and every other unit is killed.
+    # NaN samples: H = 0.25 - (n - m)^2 on U_LANE unit n, so only unit m lives.
+    for h in range(64):
+        w1[h][I_KILL] = 0 if h in U_LANE else bf(-2.0 ** 40)
+        w1[h][I_BIG] = bf(2.0) if h in U_LANE else 0
+    for n, h in enumerate(U_LANE):
+        w1[h][I_PICK[0]] = bf(n)
+        w1[h][I_PICK[1]] = bf(n * n)
+
+    # O_BIG gives dH = +inf on the first four U_LANE units and -inf on the others
+    for n, h in enumerate(U_LANE):
+        w2[O_BIG][h] = bf(2.0) if n % 2 == 0 else bf(-2.0)
+    for h in U_STATIONARY:
+        w2[O_BIG][h] = power(-10)
+
+    # One lane has the odd sign in every selector, for each lane and unit
+    for n, i in enumerate(I_SELECT):
+        for m, h in enumerate(U_LANE):
+            value = magnitude(110, 126) ^ (w2[O_BIG][h] & 0x8000)
+            w1[h][i] = neg(value) if m == n // 2 else value
+    for n, o in enumerate(O_SELECT):
+        for m, h in enumerate(U_LANE):
+            w2[o][h] = neg(magnitude(110, 126)) if m == n // 2 else magnitude(110, 126)
+
+
+def lane_inputs(rng, half):
+    """X and dY of a lane batch, for sample lanes 0 to 3 (half 0) or 4 to 7 (half 1)."""
+    palette = Palette(rng)
+    x = palette.matrix(64, 32)
+    dy = palette.matrix(64, 32, 116, 126)
+    lane_samples = LANE_SAMPLES[half]
+    nan_samples = NAN_SAMPLES[half]
+    f2_sample = F2_SAMPLES[half]
+
+    # Ordinary samples as in the corner batches, without their probes
+    for s in range(32):
+        for i in I_INF + (I_PROBE,) + I_WIDE + I_EX + I_G1 + (I_G2_PROBE, I_G1_PROBE) + I_LANE + (I_KILL, I_BIG) + I_PICK:
+            x[i][s] = 0
+        x[I_BIAS][s] = ONE
+    for o in O_EH + (O_EH_OVERFLOW,):
+        for s in range(32):
+            dy[o][s] = 0
+
+    # Lane samples: -inf on two features each; the selectors are nonzero and
+    # give one lane its own sign, in the order of the lanes
+    for k, s in enumerate(lane_samples):
+        for i in range(64):
+            x[i][s] = 0
+        x[I_LANE[2 * k]][s] = neg(PLUS_INF)
+        x[I_LANE[2 * k + 1]][s] = neg(PLUS_INF)
+    for n, i in enumerate(I_SELECT[:8]):
+        for k, s in enumerate(lane_samples):
+            sign = 0x8000 if (k % 2 == 1) != (k == n // 2) else 0
+            x[i][s] = sign | palette.positive(110, 126)
+
+    # Errors on the lane samples: O_BIG overflows dH, the first four rows pick
+    # one lane of U_STATIONARY in G2, and no error there is zero
+    for o in range(64):
+        for s in lane_samples:
+            dy[o][s] = palette.positive(110, 124)
+    for k, s in enumerate(lane_samples):
+        dy[O_BIG][s] = power(127) if k % 2 == 0 else neg(power(127))
+        dy[k][s] = neg(dy[k][s])
+
+    # NaN samples: one U_LANE unit lives, and a NaN error in its own row each
+    # makes its dH NaN while every other unit's A is zero
+    for k, s in enumerate(nan_samples):
+        m = 4 * half + k
+        for i in range(64):
+            x[i][s] = 0
+        x[I_KILL][s] = ONE
+        x[I_BIG][s] = bf((1 - 4 * m * m) / 8)
+        x[I_PICK[0]][s] = bf(2 * m)
+        x[I_PICK[1]][s] = MINUS_ONE
+        dy[O_SELECT[8 + k]][s] = BF16_NAN
+
+    # F2 sample: only U_LANE lives, with A = +inf
+    for i in range(64):
+        x[i][f2_sample] = 0
+    x[I_KILL][f2_sample] = ONE
+    x[I_BIG][f2_sample] = power(127)
+    return x, dy
 
 
 def corner_inputs(rng):
@@ -372,13 +490,15 @@ def corner_inputs(rng):
 
     # Feature rows that are zero or special on ordinary samples
     for s in range(32):
-        for i in I_INF + (I_PROBE,) + I_WIDE + I_EX + I_G1 + (I_G2_PROBE, I_G1_PROBE):
+        for i in I_INF + (I_PROBE,) + I_WIDE + I_EX + I_G1 + (I_G2_PROBE, I_G1_PROBE) + I_LANE + (I_KILL, I_BIG) + I_PICK:
             x[i][s] = 0
         x[I_BIAS][s] = ONE
 
-    # Sample 0: +inf on the three inf features
+    # Sample 0: +inf on the three inf features, and a subnormal feature that
+    # G1 meets with the infinite dH of U_INF
     for i in I_INF:
         x[i][S_INF] = PLUS_INF
+    x[40][S_INF] = 0x0001
 
     # Sample 1: 1.0 on the F1 design lanes, zero elsewhere
     for i in range(64):

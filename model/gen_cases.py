@@ -12,7 +12,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import layout  # noqa: E402
-from corner_set import corner_inputs, corner_weights  # noqa: E402
+from corner_set import corner_inputs, corner_weights, lane_inputs  # noqa: E402
 from dot_vectors import blocks  # noqa: E402
 from mlp import PASSES, batch, sgd  # noqa: E402
 
@@ -24,7 +24,7 @@ LEARNING_SHIFT = 6
 SETS = {
     # name: (seed, hold bits)
     "workload": (101, (0, 0, 0, 0)),
-    "corners": (202, (1, 0)),
+    "corners": (202, (1, 1, 1, 0)),
     "hold": (303, (0, 1, 0)),
 }
 
@@ -62,9 +62,11 @@ def workload_set(seed, holds):
 
 
 def corner_set(seed, holds):
+    """Two corner batches, then the lane batches."""
     rng = random.Random(seed)
     w1, w2 = corner_weights(rng)
-    inputs = [corner_inputs(rng) for _ in holds]
+    inputs = [corner_inputs(rng) for _ in holds[:2]]
+    inputs += [lane_inputs(rng, half) for half in range(len(holds) - 2)]
     return w1, w2, inputs
 
 
@@ -161,19 +163,33 @@ def readme(set_reports, dot_reports):
         "flush below 2^-126, overflow to infinity, NaN to ``0x7FC0``).",
         "",
         "The ``workload`` set is ordinary training data. The ``corners`` set plants",
-        "the arithmetic corners in every pass on probe rows and samples, and its first",
-        "batch holds its weights so that the planted weights serve both batches.",
-        "Sample 0 carries infinite features and errors, sample 1 the F1 and EH",
-        "designs, sample 2 the F2 and EX designs, sample 24 a NaN error, and samples",
-        "8 to 26 the gradient designs. Error rows 2 to 27 (except 16 and 24) hold",
-        "chains of cancellations that the G2 probe units of both dot-product units",
-        "meet with A = 1.0 on samples 3 to 23 and 27 to 31. They leave the",
-        "accumulator's leading one at every position of its window from F[2] to",
-        "F[63]. A NaN feature or layer-1 weight would make every element of dW2 or Y",
-        "NaN, so F1 meets NaN only as the result of a group (an infinity times zero,",
-        "or both infinities), never as an operand. G1 never adds infinities of",
-        "opposite signs from different groups. The dot-unit vectors cover both",
-        "cases. The ``hold`` set checks the weight-hold bit.",
+        "the arithmetic corners in every pass on probe rows and samples. Its first",
+        "three batches hold their weights, so that the planted weights serve all",
+        "four. In batches 0 and 1, sample 0 carries infinite features and errors,",
+        "sample 1 the F1 and EH designs, sample 2 the F2 and EX designs, sample 24 a",
+        "NaN error, and samples 8 to 26 the gradient designs. Error rows 2 to 27",
+        "(except 16 and 24) hold chains of cancellations that the G2 probe units of",
+        "both dot-product units meet with A = 1.0 on samples 3 to 23 and 27 to 31.",
+        "They leave the accumulator's leading one at every position of its window",
+        "from F[2] to F[63]. A NaN feature or layer-1 weight would make every",
+        "element of dW2 or Y NaN, so F1 meets NaN only as the result of a group (an",
+        "infinity times zero, or both infinities), never as an operand. G1 never",
+        "adds infinities of opposite signs from different groups. The dot-unit",
+        "vectors cover both cases.",
+        "",
+        "Batches 2 and 3 of the ``corners`` set put +inf, -inf and NaN into every",
+        "lane of both operands of both dot-product units, sample lanes 0 to 3 in",
+        "batch 2 and 4 to 7 in batch 3, each where a miss of it changes a word at a",
+        "port. On the lane samples only units 56 to 63 (one per lane) and 26 and 27",
+        "live, with A = +inf from -inf features, or NaN on two of the eight per",
+        "sample, and an error of 2^127 overflows dH of units 56 to 63 to +inf or",
+        "-inf. Selector features, weights and error rows give one lane its own sign",
+        "in F2, G2, G1 and EX, and on each NaN sample a NaN error meets the one",
+        "unit that lives there. The stationary operand of F1, F2, EH and EX is a",
+        "weight, which every batch of the set holds, so these batches leave it",
+        "finite.",
+        "",
+        "The ``hold`` set checks the weight-hold bit.",
         "",
         "The ``dot_unit`` folder drives one dot-product unit. Each line of",
         "``f8_in.hex`` (eight groups per result) and ``g4_in.hex`` (four) is one cycle,",
