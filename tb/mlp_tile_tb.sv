@@ -284,15 +284,15 @@ module mlp_tile_tb;
                  (1 << STATUS_DY) | (1 << STATUS_W1_COL), 1 << STATUS_W1_COL);
   endtask
 
-  // Core reset in mid-traffic. The registers are read while the core is in
-  // reset, and CONTROL is set for the batch that runs again, either during
-  // the reset or by a write that is in progress when the core leaves it.
-  int reset_base = 0;
-
   // An input counts only while its neighbour offers a word
   function automatic logic [5:0] transfers_now();
     return handshake_now & {enc_feat_valid, loss_err_valid, opt_w_valid, 3'b111};
   endfunction
+
+  // Core reset in mid-traffic. The registers are read while the core is in
+  // reset, and CONTROL is set for the batch that runs again, either during
+  // the reset or by a write that is in progress when the core leaves it.
+  int reset_base = 0;
 
   // The pin falls a quarter period into a cycle in which every ready and
   // valid output named in lined_up is high. Named outputs are held by their
@@ -440,7 +440,9 @@ module mlp_tile_tb;
         @(posedge core_clk);
       core_reset_pulse("during EH of batch 0 with a W2 column beat waiting", 1'b0, 6'b000000);
       wait (dx_batch == 1);
-      $display("batch 0 complete after the reset in EH, %0d weight loads of %0d sent", opt_load, load_count);
+      if (opt_load < 1)
+        fail("batch 0 completed after the reset in EH before all four stores were reloaded");
+      $display("batch 0 complete after the reset in EH, on all four stores reloaded, at cycle %0d", cycle);
       while (!(opt_load == 1 && store_at(1, opt_store) == 1 && opt_beat >= 100))
         @(posedge core_clk);
       core_reset_pulse("during the W1 column load of batch 1", 1'b0, 6'b001000);

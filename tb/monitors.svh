@@ -87,8 +87,7 @@ always @(posedge core_clk) begin : core_reset_monitor
     if (enc_tile_reset && !tile_reset_sample) begin
       quiet_checks++;
       handshake_armed |= handshake_before;
-      $display({"core reset seen at cycle %0d: ready and valid %06b two cycles before the tile reset, %06b one cycle ",
-                "before, words offered to the tile %03b and %03b"},
+      $display("core reset seen at cycle %0d: ready and valid %06b then %06b, words offered %03b then %03b",
                cycle, handshake_before, handshake_sample, offer_before, offer_sample);
       for (int i = 0; i < 6; i++) begin
         if (handshake_sample[i])
