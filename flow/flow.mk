@@ -60,8 +60,9 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 # The floorplan check must fail on a bad database. This copy of the placed design has enc_feat_valid
 # moved to the east edge, and the check has to reject it by name.
 check-floorplan-fails: $(FLOW_BUILD)/3_place.odb
-	printf '%s\n' 'read_db $<' \
-	  'place_pin -pin_name enc_feat_valid -layer M4 -location {330 110} -pin_size {0.024 0.024} -force_to_die_boundary' \
+	printf '%s\n' 'read_db $<' 'set die [[ord::get_db_block] getDieArea]' \
+	  'set east [list [expr {[$$die xMax] / 1000.0}] [expr {[$$die yMax] / 2000.0}]]' \
+	  'place_pin -pin_name enc_feat_valid -layer M4 -location $$east -pin_size {0.024 0.024} -force_to_die_boundary' \
 	  'write_db $(FLOW_BUILD)/check_bad_pin.odb' > $(FLOW_BUILD)/check_bad_pin.tcl
 	$(OPENROAD) $(FLOW_BUILD)/check_bad_pin.tcl
 	! FLOORPLAN_CHECK_DB=$(FLOW_BUILD)/check_bad_pin.odb $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_bad_pin.log 2>&1
