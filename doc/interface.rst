@@ -253,10 +253,10 @@ Resets
 ------
 
 Each reset pin is synchronized to its own clock, for assertion as well as release.
-Logic in a domain is reset synchronously, at the second rising edge of the
-domain's clock after the pin changes (the third, when the pin changes close to an
+Logic in a domain is reset synchronously, at the third rising edge of the
+domain's clock after the pin changes (the fourth, when the pin changes close to an
 edge). Until then the domain runs normally, so a transfer in those cycles completes
-as usual. While a domain is in reset, none of its ports accepts or offers a
+as usual, except that the core's ports stop one cycle earlier (see below). While a domain is in reset, none of its ports accepts or offers a
 transfer. Each reset must be held low for at least four cycles of its own clock,
 with the clock running.
 
@@ -265,8 +265,8 @@ window opens. The sequencer, the output queue and the ports go idle, and words
 held in the ports are dropped. ``enc_tile_reset``, ``loss_tile_reset`` and
 ``opt_tile_reset`` are high for exactly the cycles in which the core's registers
 hold their reset values. Every ``ready`` and ``valid`` output of the core's ports
-goes low one cycle earlier, in the cycle in which the synchronized reset is first
-seen, so no transfer completes at the edge that resets the logic behind a port.
+goes low one cycle earlier, so no transfer completes at the edge that resets the
+logic behind a port.
 At the end of the reset the tile-reset outputs fall, and the ports may raise
 ``ready``, at the same edge.
 When a neighbour sees its tile reset, it must drop any partly sent or partly

@@ -58,12 +58,14 @@ module mlp_tile #(
 
   // Resets
   logic core_rst;
+  logic core_port_rst;
   logic cfg_rst;
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
+    .port_rst  (core_port_rst),
     .rst       (core_rst)
   );
 
@@ -71,6 +73,7 @@ module mlp_tile #(
     .clk       (cfg_clk),
     .rst_n_in  (cfg_rst_n),
     .scan_mode (scan_mode),
+    .port_rst  (),
     .rst       (cfg_rst)
   );
 
@@ -112,6 +115,7 @@ module mlp_tile #(
   stream_in #(.WIDTH(129)) u_enc_feat_port (
     .clk        (core_clk),
     .rst        (core_rst),
+    .port_rst   (core_port_rst),
     .pin_valid  (enc_feat_valid),
     .pin_ready  (enc_feat_ready),
     .pin_data   ({enc_feat_last, enc_feat_data}),
@@ -123,6 +127,7 @@ module mlp_tile #(
   stream_in #(.WIDTH(129)) u_loss_err_port (
     .clk        (core_clk),
     .rst        (core_rst),
+    .port_rst   (core_port_rst),
     .pin_valid  (loss_err_valid),
     .pin_ready  (loss_err_ready),
     .pin_data   ({loss_err_last, loss_err_data}),
@@ -134,6 +139,7 @@ module mlp_tile #(
   stream_in #(.WIDTH(139)) u_opt_w_port (
     .clk        (core_clk),
     .rst        (core_rst),
+    .port_rst   (core_port_rst),
     .pin_valid  (opt_w_valid),
     .pin_ready  (opt_w_ready),
     .pin_data   ({opt_w_addr, opt_w_data}),
@@ -156,6 +162,7 @@ module mlp_tile #(
   stream_out #(.WIDTH(129)) u_loss_out_port (
     .clk        (core_clk),
     .rst        (core_rst),
+    .port_rst   (core_port_rst),
     .core_valid (loss_valid),
     .core_ready (loss_ready),
     .core_data  (loss_word),
@@ -167,6 +174,7 @@ module mlp_tile #(
   stream_out #(.WIDTH(129)) u_enc_err_port (
     .clk        (core_clk),
     .rst        (core_rst),
+    .port_rst   (core_port_rst),
     .core_valid (encoder_valid),
     .core_ready (encoder_ready),
     .core_data  (encoder_word),
@@ -178,6 +186,7 @@ module mlp_tile #(
   stream_out #(.WIDTH(65)) u_opt_grad_port (
     .clk        (core_clk),
     .rst        (core_rst),
+    .port_rst   (core_port_rst),
     .core_valid (gradient_valid),
     .core_ready (gradient_ready),
     .core_data  (gradient_word),

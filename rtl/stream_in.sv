@@ -2,13 +2,14 @@
 // output register feeds the core and the skid register catches the one word
 // that can arrive after the core stalls, because pin_ready is registered and
 // falls a cycle late. Pin data passes at most one 2:1 mux before a flop.
-// Ready and valid are forced low while rst is high, so no word is accepted or
-// offered in reset, and they stay low in the first cycle after it.
+// Ready and valid are forced low from the cycle before the logic's reset, by a
+// quiet flop that takes port_rst, and stay low in the first cycle after it.
 module stream_in #(
   parameter int WIDTH = 129
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             port_rst,
   input  logic             pin_valid,
   output logic             pin_ready,
   input  logic [WIDTH-1:0] pin_data,
@@ -68,8 +69,15 @@ module stream_in #(
     end
   end
 
-  assign pin_ready = ready_reg & ~rst;
-  assign core_valid = output_valid & ~rst;
+  // Port quiet flop, set one cycle ahead of the logic's reset
+  logic quiet;
+
+  always_ff @(posedge clk) begin
+    quiet <= port_rst;
+  end
+
+  assign pin_ready = ready_reg & ~quiet;
+  assign core_valid = output_valid & ~quiet;
   assign core_data = output_data;
 
 endmodule

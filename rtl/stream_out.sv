@@ -2,13 +2,15 @@
 // register at the pins, and a skid register holds the word that the core may
 // send in the cycle that pin_ready stalls, because core_ready is registered.
 // pin_ready selects the last mux in front of each output data flop and drives
-// nothing else on the data path. Ready and valid are forced low while rst is
-// high and stay low in the first cycle after it.
+// nothing else on the data path. Ready and valid are forced low from the cycle
+// before the logic's reset, by a quiet flop that takes port_rst, and stay low
+// in the first cycle after it.
 module stream_out #(
   parameter int WIDTH = 129
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             port_rst,
   input  logic             core_valid,
   output logic             core_ready,
   input  logic [WIDTH-1:0] core_data,
@@ -79,8 +81,15 @@ module stream_out #(
     end
   end
 
-  assign core_ready = ready_reg & ~rst;
-  assign pin_valid = output_valid & ~rst;
+  // Port quiet flop, set one cycle ahead of the logic's reset
+  logic quiet;
+
+  always_ff @(posedge clk) begin
+    quiet <= port_rst;
+  end
+
+  assign core_ready = ready_reg & ~quiet;
+  assign pin_valid = output_valid & ~quiet;
   assign pin_data = output_data;
 
 endmodule

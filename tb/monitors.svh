@@ -70,13 +70,13 @@ always @(posedge core_clk) begin : core_reset_monitor
     if (enc_tile_reset !== tile_reset_sample) begin
       if (enc_tile_reset === core_rst_n)
         fail($sformatf("enc_tile_reset went to %b while core_rst_n is %b", enc_tile_reset, core_rst_n));
-      else if (edges - 1 < 2 || edges - 1 > 3)
-        fail($sformatf("enc_tile_reset changed %0d core_clk edges after core_rst_n, expected 2 or 3",
+      else if (edges - 1 < 3 || edges - 1 > 4)
+        fail($sformatf("enc_tile_reset changed %0d core_clk edges after core_rst_n, expected 3 or 4",
                        edges - 1));
       if (!enc_tile_reset)
         reset_fall_cycle <= cycle;
     end
-    if (edges > 4 && enc_tile_reset !== !core_rst_n)
+    if (edges > 5 && enc_tile_reset !== !core_rst_n)
       fail($sformatf("enc_tile_reset is %b %0d edges after core_rst_n went to %b",
                      enc_tile_reset, edges, core_rst_n));
 

@@ -32,6 +32,7 @@ module cfg_regs_tb;
     .clk       (cfg_clk),
     .rst_n_in  (cfg_rst_n),
     .scan_mode (1'b0),
+    .port_rst  (),
     .rst       (cfg_rst)
   );
 
@@ -39,6 +40,7 @@ module cfg_regs_tb;
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (1'b0),
+    .port_rst  (),
     .rst       (core_rst)
   );
 

@@ -7,7 +7,11 @@ module stream_ports_tb;
   localparam int FULL_RATE_CYCLES = 500;
 
   logic clk = 1'b0;
+  logic port_rst = 1'b1;
   logic rst = 1'b1;
+
+  // The logic's reset follows the ports' reset by one cycle, as from reset_sync
+  always @(posedge clk) rst <= port_rst;
 
   always #1 clk = ~clk;
 
@@ -22,6 +26,7 @@ module stream_ports_tb;
   stream_in #(.WIDTH(WIDTH)) u_stream_in (
     .clk        (clk),
     .rst        (rst),
+    .port_rst   (port_rst),
     .pin_valid  (in_pin_valid),
     .pin_ready  (in_pin_ready),
     .pin_data   (in_pin_data),
@@ -41,6 +46,7 @@ module stream_ports_tb;
   stream_out #(.WIDTH(WIDTH)) u_stream_out (
     .clk        (clk),
     .rst        (rst),
+    .port_rst   (port_rst),
     .core_valid (out_core_valid),
     .core_ready (out_core_ready),
     .core_data  (out_core_data),
@@ -212,7 +218,7 @@ module stream_ports_tb;
 
     void'($urandom(7));
     repeat (5) @(posedge clk);
-    @(negedge clk) rst = 1'b0;
+    @(negedge clk) port_rst = 1'b0;
 
     // Random traffic with resets in mid-traffic
     for (int phase = 0; phase < TRAFFIC_CYCLES / PHASE_CYCLES; phase++) begin
@@ -221,10 +227,10 @@ module stream_ports_tb;
       for (int step = 0; step < PHASE_CYCLES; step++) begin
         @(posedge clk);
         if (step == PHASE_CYCLES / 2 && phase % 3 == 1) begin
-          @(negedge clk) rst = 1'b1;
+          @(negedge clk) port_rst = 1'b1;
           resets++;
           repeat ($urandom_range(1, 6)) @(posedge clk);
-          @(negedge clk) rst = 1'b0;
+          @(negedge clk) port_rst = 1'b0;
         end
       end
     end
@@ -247,10 +253,10 @@ module stream_ports_tb;
     end
 
     // Reset at full rate, then the first cycle after it
-    @(negedge clk) rst = 1'b1;
+    @(negedge clk) port_rst = 1'b1;
     resets++;
     repeat (3) @(posedge clk);
-    @(negedge clk) rst = 1'b0;
+    @(negedge clk) port_rst = 1'b0;
     repeat (20) @(posedge clk);
     full_rate = 1'b0;
 

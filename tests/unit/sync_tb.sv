@@ -21,11 +21,13 @@ module sync_tb;
   logic rst_n_pin = 1'b0;
   logic scan_mode = 1'b0;
   logic rst;
+  logic port_rst;
 
   reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n_pin),
     .scan_mode (scan_mode),
+    .port_rst  (port_rst),
     .rst       (rst)
   );
 
@@ -63,31 +65,35 @@ module sync_tb;
   end
 
   // Reset synchronizer: pin changes between edges and at random points
-  task automatic check_reset(input bit expected, input string when);
-    if (rst !== expected) begin
-      fail($sformatf("reset_sync rst %b %s", rst, when));
+  // Expected {port_rst, rst}
+  task automatic check_reset(input bit [1:0] expected, input string when);
+    if ({port_rst, rst} !== expected) begin
+      fail($sformatf("reset_sync port_rst %b rst %b %s", port_rst, rst, when));
     end
   endtask
 
   initial begin
     void'($urandom(3));
     repeat (4) @(posedge clk);
-    check_reset(1'b1, "with the pin held low");
+    check_reset(2'b11, "with the pin held low");
 
     for (int i = 0; i < 200; i++) begin
-      // Release: rst stays high after the first edge and falls at the second
+      // Release: port_rst falls at the second edge and rst at the third
       @(negedge clk);
       #($urandom_range(0, 4));
       rst_n_pin = 1'b1;
       @(posedge clk);
       #1;
-      check_reset(1'b1, "one edge after release");
+      check_reset(2'b11, "one edge after release");
       @(posedge clk);
       #1;
-      check_reset(1'b0, "two edges after release");
+      check_reset(2'b01, "two edges after release");
+      @(posedge clk);
+      #1;
+      check_reset(2'b00, "three edges after release");
       repeat ($urandom_range(0, 5)) @(posedge clk);
       #1;
-      check_reset(1'b0, "while released");
+      check_reset(2'b00, "while released");
 
       // Assertion is synchronized the same way
       @(negedge clk);
@@ -95,10 +101,13 @@ module sync_tb;
       rst_n_pin = 1'b0;
       @(posedge clk);
       #1;
-      check_reset(1'b0, "one edge after assertion");
+      check_reset(2'b00, "one edge after assertion");
       @(posedge clk);
       #1;
-      check_reset(1'b1, "two edges after assertion");
+      check_reset(2'b10, "two edges after assertion");
+      @(posedge clk);
+      #1;
+      check_reset(2'b11, "three edges after assertion");
       repeat ($urandom_range(2, 5)) @(posedge clk);
     end
 
@@ -108,7 +117,7 @@ module sync_tb;
       #($urandom_range(1, 13));
       rst_n_pin = 1'($urandom_range(0, 1));
       #1;
-      check_reset(~rst_n_pin, "in scan mode");
+      check_reset({2{~rst_n_pin}}, "in scan mode");
     end
     scan_mode = 1'b0;
 
