@@ -37,7 +37,7 @@ include flow/flow.mk
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
-ci: check-cases test-model test-unit function place check-floorplan early
+ci: check-cases test-model test-unit function place check-floorplan check-floorplan-fails early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -260,3 +260,82 @@ Output queue entry                            1      33
 ============================================= ====== ==============
 
 The workload run measures 34 cycles, which leaves two cycles against the limit.
+
+Floorplan
+---------
+
+The macros take 19,599 um² (four 33.25 x 84 um weight macros and six 16.72 x
+84 um activation macros). The synthesized netlist has 7,297 um² of standard
+cells and 9,323 flip-flops, and the scan swap adds 0.073 um² to each, about
+7,977 um² in all. At 54% utilization the core needs 51,070 um², so the die is
+282 x 188 um (3:2, wider than tall) with a 2.16 um inset to the core. These
+figures are provisional: the outline is derived again from the frozen RTL, and
+every script takes it from one place in the flow.
+
+Every macro stands upright, 84 um tall, with all its pins on one long edge on
+M4. They sit in five columns against the south edge of the core, two high, with
+each pin edge facing the logic:
+
+=================== ============================================ ==================
+Column              Macros (lower, upper)                        Pin edge faces
+=================== ============================================ ==================
+West edge           X feature-major, X sample-major              East
+West of centre      W1 column order, W1 row order                East
+Centre              A sample-major and A feature-major, side by  Each other, across
+                    side                                         a 20 um channel
+East of centre      W2 column order, W2 row order                West
+East edge           dY feature-major, dY sample-major            West
+=================== ============================================ ==================
+
+The upper macro of each column is flipped about x, so the address, enable and
+clock pins of both macros meet in the middle of the column. A 30 um channel
+separates each edge column from its weight column and holds the encoder and loss
+port registers. Rows stop 2 um short of every macro, and an 8 um soft blockage in
+front of each pin edge keeps global placement out of the pin escapes while still
+letting buffers in. The dot-product units, operand path, activation stage,
+transpose unit and sequencer fill the space between the weight columns, above
+the A macros.
+
+Pins follow the neighbours: the encoder link on the west edge, the loss link on
+the east, the optimizer link on the north, and the register port, clocks, resets
+and scan ports on the south. Each bus is placed in bit order over a fixed share
+of its edge, and each tile-reset output sits in the middle of its edge. Tap cells
+stand every 25 um in each row.
+
+Power grid
+----------
+
+VDD and VSS run as M1 and M2 rails under the rows, with straps on M5 (5.4 um
+pitch), M6 (5.4 um), M7 (10.8 um) and a mesh of 1.6 um straps on M8 and M9
+(10.8 um pitch), which also carries the block's supply pins. Signals stay on M1
+to M7. Each SRAM's M4 supply bars are picked up by M5 straps at a 2.7 um pitch
+over the macro, which join the core grid's M6. Via arrays between M6 and M7 and
+between M8 and M9 use cut pitches of 0.078 and 0.114 um, because the default
+arrays break the kit's spacing rules.
+
+The static drop limit of requirement 8 is 3% per rail. The drop analysis takes
+the macros' stated power (5 mW for each weight macro and 3 mW for each activation
+macro, 38 mW in all) on top of their Liberty power, as the sign-off tool does.
+Because every SRAM clock is gated while its macro is idle, the Liberty share is
+small. The supply enters from flip-chip bumps on M9, placed on a 43.2 um grid in
+both directions, VDD and VSS alternating, each bump on an M9 strap of its own
+net. The exact feed points are generated from the grid and given to the drop
+analysis.
+
+Vt plan
+-------
+
+The first closure may use any mix of LVT, RVT and SLVT. Synthesis maps with all
+three, LVT first, and repair may swap among them. Requirement 9 then asks for a
+leakage ECO on the routed database that brings SLVT to at most 28% and RVT to at
+least 30% of the standard cells by count, with setup and hold still met at SS and
+FF, and reports the typical-corner leakage before and after.
+
+The ECO swaps cells by slack, without moving them: first every cell on paths with
+the most slack goes to RVT, then SLVT cells go to LVT where their paths allow it,
+until both shares are met. The paths that will resist are the ones the first
+closure must leave margin on: the broadcast register's fan-out to both units, the
+256-bit weight read from the SRAMs, the FP32 accumulate ring and the encoder link.
+The Vt mix by cell count and the leakage are measured by a script of our own,
+since the sign-off tool does not measure them. The ECO has its own sign-off
+configuration with the same limits and a frozen table.
