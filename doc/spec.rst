@@ -265,8 +265,8 @@ Floorplan
 ---------
 
 The macros take 19,599 um² (four 33.25 x 84 um weight macros and six 16.72 x
-84 um activation macros). The synthesized netlist has 7,297 um² of standard
-cells and 9,323 flip-flops, and the scan swap adds 0.073 um² to each, about
+84 um activation macros). The synthesized netlist has 7,296 um² of standard
+cells and 9,331 flip-flops, and the scan swap adds 0.073 um² to each, about
 7,977 um² in all. At 54% utilization the core needs 51,070 um², so the die is
 282 x 188 um (3:2, wider than tall) with a 2.16 um inset to the core. These
 figures are provisional: the outline is derived again from the frozen RTL, and

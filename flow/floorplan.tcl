@@ -22,6 +22,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
+# Scan flops
+# Every flop becomes its scan twin here, so that placement and repair see the final cells. The
+# chains are stitched by location after global placement.
+source flow/scan.tcl
+scan_swap_flops
+
 # Macros
 source flow/macros.tcl
 check_macros

@@ -45,4 +45,4 @@ foreach {edge from to patterns} $pin_plan {
   }
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.6
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.4

@@ -8,8 +8,9 @@ source $platform_dir/setRC.tcl
 read_constraints constraints/func.sdc
 
 # Scan enable
-# The flow leaves scan_en free, so that the shift paths through the scan inputs are repaired for hold
-# along with the functional ones. Each sign-off mode holds it by case analysis.
+# scan_en is free while the scan enable tree is buffered, and held at 0, as in the functional mode,
+# for setup repair. Left free there, its 9,300 scan-enable pins would be timed at the core clock and
+# drown the real paths; in the shift mode they have a 10 ns clock.
 unset_case_analysis [get_ports scan_en]
 
 # Port buffers
@@ -31,10 +32,17 @@ foreach row [[ord::get_db_block] getRows] {
 }
 set place_density [format %.2f [expr {min(0.7, $cell_area / $row_area + 0.2)}]]
 global_placement -routability_driven -density $place_density
+
+# Scan chains
+# Stitched along the placed flops in bands of 5 um, so each scan net is short.
+source flow/scan.tcl
+scan_stitch [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+global_connect
 estimate_parasitics -placement
 
 # Electrical and setup repair
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose

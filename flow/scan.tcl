@@ -43,6 +43,13 @@ proc scan_swap_flops {} {
       }
     }
     [$scan_inst findITerm SE] connect $scan_enable
+
+    # Until the chains are stitched, each flop shifts its own output, so that
+    # no scan input floats and every endpoint stays constrained.
+    set output [dict get $nets QN]
+    if {$output != "NULL"} {
+      [$scan_inst findITerm SI] connect $output
+    }
     $scan_inst setOrient $orient
     $scan_inst setLocation {*}$location
     if {$status != "NONE"} {
@@ -63,6 +70,9 @@ proc scan_plain_flops {} {
   set plain {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
     if {[$master isSequential] && ![regexp {^(SDFH|ICG)} [$master getName]] && [$inst findITerm SI] == "NULL"} {
       lappend plain "[$inst getName] ([$master getName])"
     }
