@@ -1,0 +1,78 @@
+# Aconcagua-MLP tile
+
+`mlp_tile` is the fused MLP training tile of a neural-field training accelerator: a
+flat ASAP7 hard macro that trains a 64-64-64 perceptron with BF16 weights on
+32-sample batches, in six matrix passes on two dot-product units, with every
+tensor held in ten SRAMs on the tile. It is built for 850 MHz at the slow corner
+(SS, 0.63 V, 100 C), and the chip carries 64 of them. The specification is in
+[doc/spec.rst](doc/spec.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst), and the review of the plan in
+[doc/design_review.rst](doc/design_review.rst).
+
+![Placed tile](runs/trial-placement/layout.png)
+
+*Placed tile, 282 x 188 um: SRAMs in green, standard cells in blue, pins in red
+(run `trial-placement`).*
+
+## Status
+
+The RTL is complete at full size and passes every bench run bit-exact against
+the reference model. The flow reaches placement with scan flip-flops swapped in
+and stitched. The clock tree, routing, GDS and the full sign-off run are not done
+yet, so the tile is **not signed off**. The RTL is not frozen, and the outline
+below is provisional until it is.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Dot-product units (from the first synthesis) | 2 to 4 | 2 | `first-synthesis` |
+| Cells after synthesis | about 50,000 (ceiling 150,000 logic cells) | 59,589 (ORFS), 49,039 (Yosys and ABC alone) | `first-synthesis` |
+| Pass time, times units | at most 16,384 | 8,192 x 2 = 16,384 | `signoff --only bench`, workload |
+| Batch time, times units | at most 102,400 | 49,286 x 2 = 98,572 | `signoff --only bench`, workload |
+| Last error word to first gradient word | at most 36 cycles | 34 | `signoff --only bench`, workload |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` |
+| Coverage (lines, branches) | 90%, 90% | 100%, 98.8% | `signoff --only coverage` |
+| Setup at SS after placement, scan flops in, ideal clocks | WNS at least -0.059 ns | -0.009 ns (TNS -0.088 ns) | `trial-placement` |
+| Outline | 3:2 at 54% | 282 x 188 um, 54.1% (provisional) | `trial-placement` |
+| Hold at FF, routing, DRC, LVS, IR drop, leakage ECO | requirement 8 and 9 | not run | |
+
+The flow figures come from commit `1bc1bd9` and the bench figures from commit `133c59f`; [runs/README.rst](runs/README.rst) holds the run table and records.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It regenerates and compares
+the model's cases, runs the model's tests and the unit benches, runs
+`signoff run signoff/mlp_tile.toml --only lock,design,bench,mutants`, takes the
+flow through placement, holds the placed design to the floorplan targets (and
+shows that check failing on a bad database), and runs `signoff --early` on the
+placed database. It takes about 40 minutes on 8 threads.
+
+| Target | What it does |
+|---|---|
+| `make cases` | Writes the test cases in tests/cases from the reference model |
+| `make test-model` | The model's own tests |
+| `make test-unit` | Unit benches of the dot-product unit and the leaf modules |
+| `make bench` | The top-level bench through the sign-off command |
+| `make synth`, `make floorplan`, `make place` | The flow, one database a stage in build/flow |
+| `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation and layers |
+| `make early` | `signoff run --early` on the placed database |
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off: only its SIGNOFF PASS signs the tile off. It also needs
+OpenROAD-flow-scripts with its ASAP7 platform ($FLOW_HOME), OpenROAD, Yosys with
+read_slang, Verilator, Icarus Verilog, Python 3 and, for layout pictures, the
+klayout Python module ($PYTHON_EXE). `.ci/run` installs make and time from Debian
+where they are missing.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module a file, top `mlp_tile` |
+| tb/ | Top-level testbench `mlp_tile_tb` |
+| model/ | Bit-exact reference model and the case generator |
+| tests/ | Generated cases, the model's tests and the unit benches |
+| constraints/ | SDC for the functional and scan shift modes |
+| flow/ | ORFS synthesis settings and the project's own Tcl stages |
+| signoff/ | Sign-off configuration and the specification's locked limits |
+| doc/ | Specification, interface and design review |
+| runs/ | Run table and records |
