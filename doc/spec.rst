@@ -317,10 +317,23 @@ The static drop limit of requirement 8 is 3% per rail. The drop analysis takes
 the macros' stated power (5 mW for each weight macro and 3 mW for each activation
 macro, 38 mW in all) on top of their Liberty power, as the sign-off tool does.
 Because every SRAM clock is gated while its macro is idle, the Liberty share is
-small. The supply enters from flip-chip bumps on M9, placed on a 43.2 um grid in
-both directions, VDD and VSS alternating, each bump on an M9 strap of its own
-net. The exact feed points are generated from the grid and given to the drop
-analysis.
+small.
+
+The supply enters from flip-chip bumps on a 43.2 um grid, each bump over a
+vertical M9 strap of its own net. VDD straps are centred at x = 7.36 + 10.8k um
+and VSS straps at x = 4.16 + 10.8k um, so the bumps stand at:
+
+===== ============================ ============================ =======
+Net   x (um)                       y (um)                       Bumps
+===== ============================ ============================ =======
+VDD   7.36 + 43.2i, i = 0 to 6     21.6 + 43.2j, j = 0 to 3     28
+VSS   25.76 + 43.2i, i = 0 to 5    43.2 + 43.2j, j = 0 to 3     24
+===== ============================ ============================ =======
+
+The two nets are offset by 18.4 um in x and 21.6 um in y, so every bump's
+neighbours along both axes belong to the other net. The feed points of the drop
+analysis are these positions on M9 (``signoff/bumps.toml``, written by
+``flow/bumps.py``).
 
 Vt plan
 -------

@@ -1,4 +1,4 @@
-include = "signoff/mlp_tile.limits.toml"
+include = ["signoff/mlp_tile.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
