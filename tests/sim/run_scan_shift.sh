@@ -8,8 +8,9 @@
 #       build/sim/scan/chain_order.txt 0 100 build/sim/bad/mlp_tile_skip.v
 #   bash tests/sim/run_scan_shift.sh build/sim/bad/mlp_tile_skip.v
 # The trace printed "chain 0: 1316 flops traced, 1317 in the log" and "1 of 9331
-# scan flops are on no chain", the simulation "chain 0 shows 1 in cycle 1316,
-# before its first bit" and 256 mismatches on chain 0, then SCAN SHIFT FAIL.
+# scan flops are on no chain", the simulation "chain 0 shows 0 in cycle 1315,
+# expected its unknown start value" and "chain 0 length 1317 inverts 1 checked
+# 256 errors 141", then SCAN SHIFT FAIL.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -29,12 +30,15 @@ fail() {
 for tool in openroad iverilog vvp python3 sed timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
-for file in tests/sim/scan_shift_tb.sv tests/sim/sdfh_model.v tests/sim/trace_chains.py tests/unit/icg_model.sv \
+for file in tests/sim/scan_shift_tb.sv tests/sim/trace_chains.py "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     "$stdcell/asap7sc7p5t_AO_RVT_TT_201020.v" "$stdcell/asap7sc7p5t_OA_RVT_TT_201020.v" \
     "$stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
     "$platform/fakeram7_256x256.v" "$platform/fakeram_256x128.v"; do
   [ -f "$file" ] || fail "$file not found"
 done
+if [ $# -gt 0 ]; then
+  out=$out/$(basename "$1" .v)
+fi
 mkdir -p "$out/models"
 rm -f "$out/chains.svh" "$out/chain_order.txt" "$out/scan_shift.vvp" "$out"/*.log
 
@@ -75,11 +79,13 @@ for macro in fakeram7_256x256 fakeram_256x128; do
   grep -q 'mem\[addr_in\] <= wd_in;' "$out/models/$macro.v" || fail "could not correct the write of $macro"
 done
 
-# The kit's sequential models are left out, so its SDFH and ICG cells take
-# the models of our own
+# The kit's cells have no delays. A flop behind a clock gate gets its edge a
+# few delta cycles after a flop on the raw clock, and the new value of a flop
+# reaches the next flop's data only after more, through the kit's gates. A
+# netlist with a clock tree can break that order and then shift through two
+# flops in one edge.
 if ! iverilog -g2012 -s scan_shift_tb -I "$out" -o "$out/scan_shift.vvp" tests/sim/scan_shift_tb.sv \
-    tests/sim/sdfh_model.v tests/unit/icg_model.sv \
-    "$stdcell/asap7sc7p5t_AO_RVT_TT_201020.v" "$stdcell/asap7sc7p5t_OA_RVT_TT_201020.v" \
+    "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$stdcell/asap7sc7p5t_AO_RVT_TT_201020.v" "$stdcell/asap7sc7p5t_OA_RVT_TT_201020.v" \
     "$stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
     "$out/models/fakeram7_256x256.v" "$out/models/fakeram_256x128.v" "$out/mlp_tile_sim.v" \
     > "$out/build.log" 2>&1; then
