@@ -71,8 +71,6 @@ module four_state_tb;
   int errors = 0;
   int core_checked = 0;
   int cfg_checked = 0;
-  bit core_released = 1'b0;
-  bit cfg_released = 1'b0;
   bit acked = 1'b0;
 
   function automatic string core_name(input int index);
@@ -113,7 +111,6 @@ module four_state_tb;
       errors++;
     end
     core_rst_n = 1'b1;
-    core_released = 1'b1;
     for (int cycle = 1; cycle < SETTLE_CYCLES + CHECK_CYCLES; cycle++) begin
       @(negedge core_clk);
       if (cycle == READY_LOW_CYCLES) begin
@@ -144,7 +141,6 @@ module four_state_tb;
   initial begin
     repeat (RESET_CYCLES) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
-    cfg_released = 1'b1;
     for (int cycle = 1; cycle < SETTLE_CYCLES + CHECK_CYCLES; cycle++) begin
       @(negedge cfg_clk);
       if (cycle == 20) begin
