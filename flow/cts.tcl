@@ -1,0 +1,68 @@
+# Clock tree stage: tree, port budgets from the built tree, setup and hold repair with SS and FF loaded
+
+read_db $::env(FLOW_BUILD)/3_place.odb
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/clock_report.tcl
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+read_constraints constraints/func.sdc
+
+# Clock wire estimate
+# The platform estimates clock wires at 51 ohm/um, over twice what the tree's M5 routes have.
+set_wire_rc -clock -layer M5
+
+# Clock tree
+# BUFx12f in LVT throughout. Every SRAM clock comes from its own ICG a few microns from the macro's
+# pin, so the tree sees the ICG as a register sink and the macro sits one gate behind the leaves.
+# Dummy loads are off, since the builder stops with CTS-0118 when it looks for an RVT inverter as a
+# dummy load beside an LVT buffer list.
+clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+report_cts
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets from the built tree
+# The port delays count from the mean clock arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals
+
+# Setup repair
+# scan_en is held at 0 here, as in the functional mode, so its 9,300 scan-enable pins stay untimed.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100
+
+# Hold repair
+# scan_en is free here, so that the shift paths from QN to SI get their hold buffers too. The fakeram
+# inputs need 58 ps of hold at FF, and the margin covers the step from estimated to routed parasitics.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalization
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Reports
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -corner ss -group_path_count 20 -format end
+report_checks -path_delay max -corner ss -fields {slew cap fanout}
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min
+report_checks -path_delay min -corner ff -group_path_count 20 -format end
+set_case_analysis 0 [get_ports scan_en]
+report_clock_skew
+report_clock_arrivals
+report_design_area
+
+check_constraints
+check_macros
+check_supplies
+write_db $build_dir/4_cts.odb
