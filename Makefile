@@ -32,12 +32,13 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 include flow/flow.mk
+include tests/sim/sim.mk
 
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
-ci: check-cases test-model test-unit function place check-floorplan check-floorplan-fails early
+ci: check-cases test-model test-unit four-state function place check-floorplan check-floorplan-fails early scan-shift
 
 clean:
 	rm -rf $(BUILD)/*

@@ -135,7 +135,9 @@ module out_queue #(
   assign head_valid = count != 4'd0;
   assign head_data = entry_data[head];
   assign head_destination = entry_destination[head];
-  assign head_last = entry_last[head];
+  // The entry flops have no reset, so the last flag is qualified by the head's
+  // valid to keep the ports' _last outputs known from reset on.
+  assign head_last = head_valid & entry_last[head];
 
   assign loss_valid = head_valid & (head_destination == TO_LOSS);
   assign loss_data = {head_last, head_data};

@@ -33,6 +33,8 @@ below is provisional until it is.
 | Coverage (lines, branches) | 90%, 90% | 100%, 98.8% | `signoff --only coverage` |
 | Setup at SS after placement, scan flops in, ideal clocks | WNS at least -0.059 ns | -0.009 ns (TNS -0.088 ns) | `trial-placement` |
 | Outline | 3:2 at 54% | 282 x 188 um, 54.1% (provisional) | `trial-placement` |
+| Scan chains, shift simulation of the placed netlist | 8 chains, every flop | 7 x 1,317 to 1,318 and 107 flops, pattern shifted through all | `make scan-shift` |
+| Control outputs known after reset (Icarus, four-state) | none unknown | none unknown | `make four-state` |
 | Hold at FF, routing, DRC, LVS, IR drop, leakage ECO | requirement 8 and 9 | not run | |
 
 The flow figures come from commit `1bc1bd9` and the bench figures from commit `133c59f`; [runs/README.rst](runs/README.rst) holds the run table and records.
@@ -41,10 +43,11 @@ The flow figures come from commit `1bc1bd9` and the bench figures from commit `1
 
 The test command is `make ci`, which `.ci/run` calls. It regenerates and compares
 the model's cases, runs the model's tests and the unit benches, runs
-`signoff run signoff/mlp_tile.toml --only lock,design,bench,mutants`, takes the
-flow through placement, holds the placed design to the floorplan targets (and
-shows that check failing on a bad database), and runs `signoff --early` on the
-placed database. It takes about 40 minutes on 8 threads.
+the four-state reset simulation, `signoff run signoff/mlp_tile.toml --only
+lock,design,bench,mutants`, takes the flow through placement, holds the placed
+design to the floorplan targets (and shows that check failing on a bad database),
+runs `signoff --early` on the placed database and shifts a pattern through every
+scan chain of the placed netlist. It takes about 45 minutes on 8 threads.
 
 | Target | What it does |
 |---|---|
@@ -55,6 +58,8 @@ placed database. It takes about 40 minutes on 8 threads.
 | `make synth`, `make floorplan`, `make place` | The flow, one database a stage in build/flow |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation and layers |
 | `make early` | `signoff run --early` on the placed database |
+| `make four-state` | Icarus run of the RTL: no control output unknown after reset |
+| `make scan-shift` | Icarus run of the placed netlist: a pattern through all eight scan chains |
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only its SIGNOFF PASS signs the tile off. It also needs
