@@ -13,8 +13,10 @@ read_constraints constraints/func.sdc
 set_wire_rc -clock -layer M5
 
 # Clock tree
-# BUFx12f in LVT throughout. Every SRAM clock comes from its own ICG a few microns from the macro's
-# pin, so the tree sees the ICG as a register sink and the macro sits one gate behind the leaves.
+# BUFx12f in LVT throughout. The builder puts the clock pins of all 108 ICGs on a tree of their own,
+# balances it against the tree of the ungated flops with delay buffers, and leaves each SRAM's
+# one-sink net behind its ICG unbuffered. Each of those ICGs stands a few microns from its macro's
+# pin, so an SRAM is clocked one ICG delay after the gate.
 # Dummy loads are off, since the builder stops with CTS-0118 when it looks for an RVT inverter as a
 # dummy load beside an LVT buffer list.
 clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \

@@ -67,3 +67,18 @@ check-floorplan-fails: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD) $(FLOW_BUILD)/check_bad_pin.tcl
 	! FLOORPLAN_CHECK_DB=$(FLOW_BUILD)/check_bad_pin.odb $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_bad_pin.log 2>&1
 	grep 'FAIL port enc_feat_valid is not on the west edge' $(FLOW_BUILD)/logs/check_bad_pin.log
+
+# Clock tree and trial global route
+.PHONY: cts grt
+cts: $(FLOW_BUILD)/4_cts.odb
+grt: $(FLOW_BUILD)/5_grt.odb
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON)
+	rm -f $@
+	set -o pipefail; /usr/bin/time -f 'cts: %e s' $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_cts.log
+	test -f $@
+
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/grt.tcl flow/clock_report.tcl $(FLOW_COMMON)
+	rm -f $@
+	set -o pipefail; /usr/bin/time -f 'grt: %e s' $(OPENROAD) flow/grt.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_grt.log
+	test -f $@
