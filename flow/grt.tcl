@@ -22,7 +22,8 @@ set_global_routing_layer_adjustment M4-M7 0.2
 
 # Global route
 # Congestion is allowed so that an overflowing trial still saves its database and report. Each extra
-# iteration took over a minute here, so ten of them bound the run.
+# iteration takes over a minute at this size. When overflow is left after them, the router takes the
+# non-default rule off one clock net and runs the iterations again, about eight minutes a net.
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $build_dir/5_grt_congestion.rpt
 
