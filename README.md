@@ -44,7 +44,7 @@ The flow figures come from commit `1bc1bd9` and the bench figures from commit `1
 The test command is `make ci`, which `.ci/run` calls. It regenerates and compares
 the model's cases, runs the model's tests and the unit benches, runs
 the four-state reset simulation, `signoff run signoff/mlp_tile.toml --only
-lock,design,bench,mutants`, takes the flow through placement, holds the placed
+lock,design,bench,coverage,mutants`, takes the flow through placement, holds the placed
 design to the floorplan targets (and shows that check failing on a bad database),
 runs `signoff --early` on the placed database and shifts a pattern through every
 scan chain of the placed netlist. It takes about 45 minutes on 8 threads.
