@@ -68,6 +68,18 @@ Runs that led here
 * The smaller outline left 75 um of the west edge for 129 encoder pins at a
   0.6 um spacing (PPL-0111). The pin spacing is now 0.4 um.
 
+Checks of our own seen failing
+------------------------------
+
+Each stage's checks (``flow/checks.tcl``) were run once on a bad input with a
+throwaway script: an SDC naming a port that does not exist (``port
+'enc_nothing' not found``), the input and output delays removed (``check_setup
+is not clean``), two macros placed on top of each other (``macros
+u_act_store/u_x_sm/u_macro and u_act_store/u_x_fm/u_macro overlap``) and a
+buffer left off the supply (``supply pin ... is not on a POWER net``). The
+floorplan check fails on a copy of the placed database with ``enc_feat_valid``
+moved to the east edge, which ``make check-floorplan-fails`` repeats in CI.
+
 Open
 ----
 
