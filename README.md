@@ -31,13 +31,13 @@ below is provisional until it is.
 | Last error word to first gradient word | at most 36 cycles | 34 | `signoff --only bench`, workload |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` |
 | Coverage (lines, branches) | 90%, 90% | 100%, 98.8% | `signoff --only coverage` |
-| Setup at SS after placement, scan flops in, ideal clocks | WNS at least -0.059 ns | -0.009 ns (TNS -0.088 ns) | `trial-placement` |
+| Setup at SS after placement, scan flops in, ideal clocks | WNS at least -0.059 ns | -0.001 ns (TNS -0.012 ns) | `ci-1ffa167` |
 | Outline | 3:2 at 54% | 282 x 188 um, 54.1% (provisional) | `trial-placement` |
 | Scan chains, shift simulation of the placed netlist | 8 chains, every flop | 7 x 1,317 to 1,318 and 107 flops, pattern shifted through all | `make scan-shift` |
 | Control outputs known after reset (Icarus, four-state) | none unknown | none unknown | `make four-state` |
 | Hold at FF, routing, DRC, LVS, IR drop, leakage ECO | requirement 8 and 9 | not run | |
 
-The flow figures come from commit `1bc1bd9` and the bench figures from commit `133c59f`; [runs/README.rst](runs/README.rst) holds the run table and records.
+The flow and bench figures come from commit `1ffa167` (the CI run of that commit), the picture from `1bc1bd9`; [runs/README.rst](runs/README.rst) holds the run table and records.
 
 ## Building and testing
 
