@@ -169,10 +169,13 @@ as a level through a synchronizer.
 Each reset pin enters a ``reset_sync`` of its own domain, which synchronizes the
 assertion as well as the release. Logic uses the synchronized reset
 synchronously, because ASAP7 scan flip-flops have no asynchronous reset, and
-only control state is reset. Since nothing is forced asynchronously, every
-``ready`` and ``valid`` register goes low at the same clock edge as the logic
-behind it, and a neighbour never sees a handshake signal change between edges.
-The synchronized reset is a timed path like any other.
+only control state is reset. Nothing is forced asynchronously, so a neighbour
+never sees a handshake signal change between edges. The synchronizer has a
+third stage for the logic, while each port takes the second stage's output into
+a quiet flop of its own beside its pins. The ports therefore stop one cycle
+before the logic behind them is reset, no transfer completes at the edge that
+resets that logic, and no reset net runs across the die to a pin. The
+synchronized reset is a timed path like any other.
 
 A core reset alone abandons the batch and empties all six stores, as the
 interface document describes. The tile-reset outputs tell the three neighbours to
