@@ -123,12 +123,14 @@ Findings
        setup window, so one of its registers sees a transfer and another does
        not. Tile registers also sample the reset at any phase.
      - high
-     - Both edges of each reset are synchronized. Ready and valid registers
-       are reset synchronously with the logic behind them, and nothing is
-       forced asynchronously. The synchronized reset is timed as ordinary
-       logic.
-     - Core and register resets in mid-traffic in the bench. The ``slack``
-       and ``crossings`` checks of sign-off.
+     - Both edges of each reset are synchronized, and nothing is forced
+       asynchronously. Each port stops from a flop of its own one cycle
+       before the logic behind it is reset. The synchronized reset is timed
+       as ordinary logic.
+     - Core and register resets in mid-traffic in the bench, which checks
+       every ready and valid low in the cycle before the tile-reset outputs
+       rise. The ``slack`` and ``crossings`` checks of sign-off (not run
+       yet).
    * - S4
      - With the plan's copy before each batch, changing the weight-hold bit
        between batches either refuses W1 column beats (wrong input error) or
