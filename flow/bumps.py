@@ -1,9 +1,13 @@
 # Writes signoff/bumps.toml, the supply feed points of the drop analysis, from the bump grid
+import re
 import sys
 
 PITCH = 43.2
 STRAP_PITCH = 10.8
-DIE = (282.0, 188.0)
+
+# Die size from the outline that the floorplan uses
+outline = open("flow/outline.tcl").read()
+DIE = tuple(float(re.search(rf"^set die_{side} ([0-9.]+)$", outline, re.M).group(1)) for side in ("width", "height"))
 
 # Centres of the first M9 strap of each net, from the power grid
 FIRST_STRAP = {"VDD": 7.36, "VSS": 4.16}

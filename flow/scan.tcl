@@ -112,7 +112,8 @@ proc scan_clock_root {inst} {
   return ""
 }
 
-# Order flops along a serpentine: bands of band_height, x rising then falling
+# Order flops along a serpentine: bands of band_height from north to south, x rising then falling.
+# The chain ends in the southern band, near its scan_out pin on the south edge.
 proc scan_serpentine {flops band_height} {
   set keyed {}
   foreach inst $flops {
@@ -122,7 +123,7 @@ proc scan_serpentine {flops band_height} {
     lappend keyed [list $band $along $inst]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  foreach item [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   return $ordered
