@@ -38,6 +38,17 @@ include tests/sim/sim.mk
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
+# Full sign-off from a clean checkout: the tile through GDS, the sign-off command, then the project's
+# own checks on the final layout. Every step runs even when an earlier one fails, and the target
+# fails if any did.
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
+	$(MAKE) four-state || status=1; \
+	bash tests/sim/run_scan_shift.sh $(BUILD)/flow/final.v || status=1; \
+	$(MAKE) measure MEASURE_DB=$(BUILD)/flow/final.odb || status=1; \
+	exit $$status
+
 ci: check-cases test-model test-unit four-state function place check-floorplan check-floorplan-fails early scan-shift
 
 clean:

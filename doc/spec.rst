@@ -10,6 +10,10 @@ units (4, or 2 as the smaller build). The tile is a flat ASAP7 hard macro,
 also met at the fast corner. The ports and registers are given in the interface
 document, which is part of this specification.
 
+The RTL is frozen at commit ``1ffa167``, built with ``DOT_UNITS`` = 2. From
+the freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and is listed here with that reason. None has been made.
+
 The engine is a tiled matrix multiplier in the style of the tiled training
 accelerators described in *TransCODE: Co-Design of Transformers and Accelerators
 for Efficient Training and Inference*, section III-B, whose lanes feed a row of
@@ -267,37 +271,49 @@ The workload run measures 34 cycles, which leaves two cycles against the limit.
 Floorplan
 ---------
 
-The macros take 19,599 um² (four 33.25 x 84 um weight macros and six 16.72 x
-84 um activation macros). The synthesized netlist has 7,296 um² of standard
-cells and 9,331 flip-flops, and the scan swap adds 0.073 um² to each, about
-7,977 um² in all. At 54% utilization the core needs 51,070 um², so the die is
-282 x 188 um (3:2, wider than tall) with a 2.16 um inset to the core. These
-figures are provisional: the outline is derived again from the frozen RTL, and
-every script takes it from one place in the flow.
+The outline was fixed at RTL freeze from the synthesized netlist of the frozen
+RTL. Synthesis reports 26,897.6 um², of which the SRAMs' Liberty views account
+for 19,263.2 um², so the standard cells take 7,634.4 um². The scan swap adds
+0.073 um² to each of the 9,331 flip-flops (680.2 um²), and the SRAMs take
+19,598.9 um² by their LEF (four 33.25 x 84 um weight macros and six 16.72 x 84 um
+activation macros), 27,913.5 um² in all. At 54% utilization the core needs
+51,692 um². The die is therefore 283.86 x 189.24 um (3:2, wider than tall,
+53,718 um²), and its core, inset by 2.16 um on every side, measures 279.54 x
+184.92 um and is 54.0% used. Every flow script takes the outline from one place
+(``flow/outline.tcl``).
 
 Every macro stands upright, 84 um tall, with all its pins on one long edge on
-M4. They sit in five columns against the south edge of the core, two high, with
-each pin edge facing the logic:
+M4. They sit in six columns, each pin edge facing the logic. The four outer
+columns stand two high against the south edge of the core, and the A pair stands
+against the north edge:
 
 =================== ============================================ ==================
 Column              Macros (lower, upper)                        Pin edge faces
 =================== ============================================ ==================
 West edge           X feature-major, X sample-major              East
 West of centre      W1 column order, W1 row order                East
-Centre              A sample-major and A feature-major, side by  Each other, across
+Centre, north edge  A sample-major and A feature-major, side by  Each other, across
                     side                                         a 20 um channel
 East of centre      W2 column order, W2 row order                West
 East edge           dY feature-major, dY sample-major            West
 =================== ============================================ ==================
 
-The upper macro of each column is flipped about x, so the address, enable and
-clock pins of both macros meet in the middle of the column. A 30 um channel
-separates each edge column from its weight column and holds the encoder and loss
-port registers. Rows stop 2 um short of every macro, and an 8 um soft blockage in
-front of each pin edge keeps global placement out of the pin escapes while still
-letting buffers in. The dot-product units, operand path, activation stage,
-transpose unit and sequencer fill the space between the weight columns, above
-the A macros.
+The upper macro of each two-high column is flipped about x, so the address,
+enable and clock pins of both macros meet in the middle of the column. A 30 um
+channel separates each edge column from its weight column and holds the encoder
+and loss port registers. Rows stop 2 um short of every macro, and an 8 um soft
+blockage in front of each pin edge keeps global placement out of the pin escapes
+while still letting buffers in. The dot-product units, operand path, activation
+stage, transpose unit and sequencer fill the space between the weight columns,
+below the A pair.
+
+The A pair first stood on the south edge. The logic then settled on both sides
+of it, and the nets between the two sides could cross the macros only on M6,
+the one horizontal layer that the SRAMs leave free. Global routing of that
+placement overflowed by 1,116 (676 on M6, 422 on M4). With the A pair on the
+north edge the same netlist overflowed by 64 and its wire length fell by 4%
+(run ``macro-pair``). The optimizer pins above the A pair reach down over the
+macros on M5 and M7.
 
 Pins follow the neighbours: the encoder link on the west edge, the loss link on
 the east, the optimizer link on the north, and the register port, clocks, resets

@@ -13,14 +13,17 @@ read_constraints constraints/func.sdc
 set_wire_rc -clock -layer M5
 
 # Clock tree
-# BUFx12f in LVT throughout. The builder puts the clock pins of all 108 ICGs on a tree of their own,
-# balances it against the tree of the ungated flops with delay buffers, and leaves each SRAM's
-# one-sink net behind its ICG unbuffered. Each of those ICGs stands a few microns from its macro's
-# pin, so an SRAM is clocked one ICG delay after the gate.
+# BUFx12f in LVT throughout. The builder puts the clock pins of all 108 ICGs on a tree of their own
+# and leaves each SRAM's one-sink net behind its ICG unbuffered; each of those ICGs stands a few
+# microns from its macro's pin, so an SRAM is clocked one ICG delay after the gate. Without level
+# balancing the gated groups landed 86 ps apart at SS, so the builder is asked to keep the same number
+# of levels above every sink, gated or not.
+# The root nets get no non-default rule. With one, the global router took it off one congested
+# clock net at a time and repeated its extra iterations, eight minutes a net.
 # Dummy loads are off, since the builder stops with CTS-0118 when it looks for an RVT inverter as a
 # dummy load beside an LVT buffer list.
 clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 report_cts
 detailed_placement
 estimate_parasitics -placement

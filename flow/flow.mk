@@ -68,17 +68,41 @@ check-floorplan-fails: $(FLOW_BUILD)/3_place.odb
 	! FLOORPLAN_CHECK_DB=$(FLOW_BUILD)/check_bad_pin.odb $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_bad_pin.log 2>&1
 	grep 'FAIL port enc_feat_valid is not on the west edge' $(FLOW_BUILD)/logs/check_bad_pin.log
 
-# Clock tree and trial global route
-.PHONY: cts grt
+# Clock tree, routing, filler and GDS
+.PHONY: cts grt route final gds
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_grt.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON)
 	rm -f $@
 	set -o pipefail; /usr/bin/time -f 'cts: %e s' $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_cts.log
 	test -f $@
 
-$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/grt.tcl flow/clock_report.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/grt.tcl flow/layer_adjustments.tcl flow/clock_report.tcl $(FLOW_COMMON)
 	rm -f $@
 	set -o pipefail; /usr/bin/time -f 'grt: %e s' $(OPENROAD) flow/grt.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_grt.log
 	test -f $@
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_grt.odb flow/route.tcl $(FLOW_COMMON)
+	rm -f $@
+	set -o pipefail; /usr/bin/time -f 'route: %e s' $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_route.log
+	test -f $@
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON)
+	rm -f $@
+	set -o pipefail; /usr/bin/time -f 'final: %e s' $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log
+	test -f $@
+
+# GDS
+# The platform's stream-out step merges the cell layouts into the routed DEF with its layer map. It
+# looks for the DEF under its own results folder, and reads its LEFs relative to that folder.
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/mlp_tile/base
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	rm -f $@ $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
+	mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)/logs/asap7/mlp_tile/base
+	cp $(FLOW_BUILD)/final.def $(ORFS_RESULTS)/6_final.def
+	set -o pipefail; /usr/bin/time -f 'gds: %e s' $(ORFS_MAKE) do-gds 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
+	cp $(ORFS_RESULTS)/6_final.gds $@

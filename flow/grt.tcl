@@ -1,4 +1,4 @@
-# Trial global route: congestion, and timing on global-route parasitics
+# Global route stage: routing guides, then repair on global-route parasitics
 
 read_db $::env(FLOW_BUILD)/4_cts.odb
 source flow/setup.tcl
@@ -12,26 +12,44 @@ set_propagated_clock [all_clocks]
 
 # Routing layers
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# Layer adjustments
-# M2 carries the rail vias and most pin access, and M3 the escapes from the rows, so they keep more
-# spare tracks for detailed routing than the layers above, which the power straps thin out already.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.2
+source flow/layer_adjustments.tcl
 
 # Global route
-# Congestion is allowed so that an overflowing trial still saves its database and report. Each extra
-# iteration takes over a minute at this size. When overflow is left after them, the router takes the
-# non-default rule off one clock net and runs the iterations again, about eight minutes a net.
-global_route -congestion_iterations 10 -allow_congestion -verbose \
-  -congestion_report_file $build_dir/5_grt_congestion.rpt
+# A failed route still saves its database, so that the congestion report can be read against it.
+pin_access
+if {[catch {global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $build_dir/5_grt_congestion.rpt} message]} {
+  write_db $build_dir/5_grt_failed.odb
+  error $message
+}
 
-# Timing on routed estimates
+# Electrical repair
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_design.rpt
+
+# Setup and hold repair
+# As after the tree, scan_en is held at 0 for setup and free for hold.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+# Reports
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -corner ss -group_path_count 20 -format end
+report_checks -path_delay max -corner ss -fields {slew cap fanout}
 unset_case_analysis [get_ports scan_en]
 report_worst_slack -min
 report_checks -path_delay min -corner ff -group_path_count 20 -format end
@@ -40,4 +58,5 @@ report_clock_arrivals
 report_design_area
 
 check_constraints
+check_supplies
 write_db $build_dir/5_grt.odb

@@ -32,19 +32,25 @@ set edge_channel 30.0
 set activation_channel 20.0
 
 # Columns, west to east
-# Every column stands on the south edge of the core, which leaves the strip along the north edge free
-# across the whole width for the optimizer port and for routes between the links. Each entry gives the
-# x of the column's left edge and the master, then pattern, orientation and y of the lower and upper macro.
+# The X, W1, W2 and dY columns stand on the south edge of the core, two macros high. The A pair stands
+# against the north edge instead, on the top row that it fits, so that the logic between the weight
+# columns is one open block below it. With the A pair on the south edge, the nets between the logic on
+# either side of it crossed over the macros on M6 alone, and global routing overflowed by about 1,100.
+# The optimizer pins above the A pair reach down over the macros on M5 and M7, which the SRAMs leave
+# free. Each entry gives the x of the column's left edge and the master, then pattern, orientation and y
+# of the lower and upper macro.
+set row_height 0.27
 set upper_row [expr {$core_bottom + $macro_height}]
+set north_row [expr {$core_bottom + floor(([microns [$core yMax]] - $core_bottom - $macro_height) / $row_height) * $row_height}]
 set columns [list \
   $core_left fakeram_256x128 \
     [list */u_x_fm/* MY $core_bottom */u_x_sm/* R180 $upper_row] \
   [expr {$core_left + $activation_width + $edge_channel}] fakeram7_256x256 \
     [list */u_w1_col/* MY $core_bottom */u_w1_row/* R180 $upper_row] \
   [expr {$core_middle - $activation_channel / 2 - $activation_width}] fakeram_256x128 \
-    [list */u_a_sm/* MY $core_bottom] \
+    [list */u_a_sm/* MY $north_row] \
   [expr {$core_middle + $activation_channel / 2}] fakeram_256x128 \
-    [list */u_a_fm/* R0 $core_bottom] \
+    [list */u_a_fm/* R0 $north_row] \
   [expr {$core_right - $activation_width - $edge_channel - $weight_width}] fakeram7_256x256 \
     [list */u_w2_col/* R0 $core_bottom */u_w2_row/* MX $upper_row] \
   [expr {$core_right - $activation_width}] fakeram_256x128 \

@@ -1,0 +1,38 @@
+# Final stage: filler and decap cells, the hand-off netlist, DEF and timing on extracted parasitics
+
+read_db $::env(FLOW_BUILD)/5_route.odb
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/clock_report.tcl
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Filler and decap cells
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+check_supplies
+write_db $build_dir/final.odb
+
+# Hand-off views
+write_verilog $build_dir/final.v -remove_cells [find_physical_only_masters]
+write_def $build_dir/final.def
+
+# Timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -corner ss -group_path_count 20 -format end
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min
+report_checks -path_delay min -corner ff -group_path_count 20 -format end
+set_case_analysis 0 [get_ports scan_en]
+report_clock_arrivals
+report_design_area
