@@ -33,6 +33,7 @@ function:
 
 include flow/flow.mk
 include tests/sim/sim.mk
+include flow/measure.mk
 
 # Constraints and taps on the placed database
 early: place

@@ -191,8 +191,12 @@ Scan and clock gating
 
 Scan is full. Every flip-flop is on one of eight chains, chain 7 in ``cfg_clk``
 and chains 0 to 6 balanced in ``core_clk``. Scan flip-flops replace the plain ones
-after synthesis and are stitched in placement order, so the RTL only declares the
-scan ports. ``scan_en`` opens every clock gate, and ``scan_mode`` selects the raw
+after synthesis and are stitched after global placement, so the RTL only
+declares the scan ports. Each ``core_clk`` chain takes one vertical strip of the
+core. Within a chain the flip-flops on one clock branch (one clock gate's output,
+or the ungated clock) follow each other along a serpentine from north to south,
+and the branches follow each other by their mean position on it, so a shift path
+crosses the skew between two branches once per branch. ``scan_en`` opens every clock gate, and ``scan_mode`` selects the raw
 reset pin past each reset synchronizer, so the tester controls the resets.
 
 Clock gates sit behind the ``clock_gate`` wrapper (an ``ICGx1_ASAP7_75t_R``

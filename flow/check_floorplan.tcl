@@ -35,15 +35,15 @@ if {$utilization < $utilization_floor || $utilization > $utilization_ceiling} {
 }
 
 # Macro orientation and columns
-# Pattern, column from the west (0 to 4), upper or lower, orientation. Pins lie on the master's left
-# edge, so MY and R180 face them east and R0 and MX west.
+# Pattern, column from the west (0 to 4), row (lower, upper, or north against the core's north edge),
+# orientation. Pins lie on the master's left edge, so MY and R180 face them east and R0 and MX west.
 set plan {
   */u_x_fm/*   0 lower MY
   */u_x_sm/*   0 upper R180
   */u_w1_col/* 1 lower MY
   */u_w1_row/* 1 upper R180
-  */u_a_sm/*   2 lower MY
-  */u_a_fm/*   2 lower R0
+  */u_a_sm/*   2 north MY
+  */u_a_fm/*   2 north R0
   */u_w2_col/* 3 lower R0
   */u_w2_row/* 3 upper MX
   */u_dy_fm/*  4 lower R0
@@ -67,7 +67,9 @@ foreach {pattern column row orientation} $plan {
     fail "[$inst getName] is [$inst getOrient], $orientation planned"
   }
   set box [$inst getBBox]
-  if {($row eq "lower") != ([$box yMin] == $lowest)} {
+  set core_top [[$block getCoreArea] yMax]
+  set at_north [expr {$core_top - [$box yMax] >= 0 && $core_top - [$box yMax] < 0.27 * $dbu}]
+  if {($row eq "lower") != ([$box yMin] == $lowest) || ($row eq "north") != $at_north} {
     fail "[$inst getName] is not in the $row row"
   }
   dict lappend column_x $column [$box xMin]

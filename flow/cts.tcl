@@ -4,6 +4,7 @@ read_db $::env(FLOW_BUILD)/3_place.odb
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/clock_report.tcl
+source flow/port_clocks.tcl
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 read_constraints constraints/func.sdc
@@ -15,17 +16,17 @@ set_wire_rc -clock -layer M5
 # Clock tree
 # BUFx12f in LVT throughout. The builder puts the clock pins of all 108 ICGs on a tree of their own
 # and leaves each SRAM's one-sink net behind its ICG unbuffered; each of those ICGs stands a few
-# microns from its macro's pin, so an SRAM is clocked one ICG delay after the gate. Without level
-# balancing the gated groups landed 86 ps apart at SS, so the builder is asked to keep the same number
-# of levels above every sink, gated or not.
+# microns from its macro's pin, so an SRAM is clocked one ICG delay after the gate. Level balancing
+# (-balance_levels) gave exactly the same tree here, so it is not asked for.
 # The root nets get no non-default rule. With one, the global router took it off one congested
 # clock net at a time and repeated its extra iterations, eight minutes a net.
 # Dummy loads are off, since the builder stops with CTS-0118 when it looks for an RVT inverter as a
 # dummy load beside an LVT buffer list.
 clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 report_cts
 detailed_placement
+write_db $build_dir/4_tree.odb
 estimate_parasitics -placement
 
 # Port budgets from the built tree
@@ -33,6 +34,13 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals
+
+# Port registers
+# 25 ps leaves 5 ps of the 30 ps window for the step to routed parasitics.
+balance_port_registers core_clk 25
+detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals
 

@@ -76,7 +76,7 @@ route: $(FLOW_BUILD)/5_route.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/port_clocks.tcl flow/clock_report.tcl $(FLOW_COMMON)
 	rm -f $@
 	set -o pipefail; /usr/bin/time -f 'cts: %e s' $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_cts.log
 	test -f $@

@@ -129,6 +129,38 @@ proc scan_serpentine {flops band_height} {
   return $ordered
 }
 
+# Order flops branch by branch: the flops on one clock net (a clock gate's output, or the ungated
+# clock) stay together in serpentine order, and the branches follow each other by their mean place
+# along the serpentine. Shift paths then cross the skew between branches once per branch instead of
+# at almost every step, which would otherwise take a hold buffer each.
+proc scan_by_branch {flops band_height} {
+  set rank [dict create]
+  set position 0
+  foreach inst [scan_serpentine $flops $band_height] {
+    dict set rank [$inst getName] $position
+    incr position
+  }
+
+  set branches [dict create]
+  foreach inst $flops {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net members} $branches {
+    set sum 0
+    foreach inst $members {
+      incr sum [dict get $rank [$inst getName]]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $members]}] [scan_serpentine $members $band_height]]
+  }
+
+  set ordered {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend ordered {*}[lindex $item 1]
+  }
+  return $ordered
+}
+
 # Tie-off or constant that drives a scan output before stitching
 proc scan_free_output {port_net} {
   foreach iterm [$port_net getITerms] {
@@ -180,9 +212,9 @@ proc scan_stitch {band_height} {
   for {set chain 0} {$chain < 7} {incr chain} {
     set first [expr {($chain * $count) / 7}]
     set last [expr {(($chain + 1) * $count) / 7 - 1}]
-    lappend chains [scan_serpentine [lrange $by_x $first $last] $band_height]
+    lappend chains [scan_by_branch [lrange $by_x $first $last] $band_height]
   }
-  lappend chains [scan_serpentine [dict get $domains cfg_clk] $band_height]
+  lappend chains [scan_by_branch [dict get $domains cfg_clk] $band_height]
 
   for {set chain 0} {$chain < 8} {incr chain} {
     set flops [lindex $chains $chain]
