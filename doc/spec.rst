@@ -278,7 +278,7 @@ Floorplan
 The outline was fixed at RTL freeze from the synthesized netlist of the frozen
 RTL. Synthesis reports 26,897.6 um², of which the SRAMs' Liberty views account
 for 19,263.2 um², so the standard cells take 7,634.4 um². The scan swap adds
-0.073 um² to each of the 9,331 flip-flops (680.2 um²), and the SRAMs take
+0.0729 um² to each of the 9,331 flip-flops (680.2 um²), and the SRAMs take
 19,598.9 um² by their LEF (four 33.25 x 84 um weight macros and six 16.72 x 84 um
 activation macros), 27,913.5 um² in all. At 54% utilization the core needs
 51,692 um². The die is therefore 283.86 x 189.24 um (3:2, wider than tall,

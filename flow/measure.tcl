@@ -6,7 +6,7 @@ set aspect_tolerance 0.005
 set utilization_floor 53.5
 set utilization_ceiling 54.5
 # Area that the scan swap of DFFHQN to SDFH adds to every flop
-set scan_growth 0.073
+set scan_growth 0.0729
 # Half a period. The chip top balances 64 of these trees, and the 5% derate grows with the insertion.
 set insertion_mean_limit 600.0
 # An eighth of the period. Register skew comes straight off the setup slack.
