@@ -161,6 +161,27 @@ proc scan_by_branch {flops band_height} {
   return $ordered
 }
 
+# Ungated flop nearest a scan port, to start or end its chain
+proc scan_end_flop {flops port_net} {
+  set bterm [lindex [$port_net getBTerms] 0]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach inst $flops {
+    if {![llength [[[$inst findITerm CLK] getNet] getBTerms]] || [string match "*sync_stage1*" [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Tie-off or constant that drives a scan output before stitching
 proc scan_free_output {port_net} {
   foreach iterm [$port_net getITerms] {
@@ -218,6 +239,25 @@ proc scan_stitch {band_height} {
 
   for {set chain 0} {$chain < 8} {incr chain} {
     set flops [lindex $chains $chain]
+    set input_net [$block findNet "scan_in\[$chain\]"]
+    set output_net [$block findNet "scan_out\[$chain\]"]
+    if {$input_net == "NULL" || $output_net == "NULL"} {
+      error "scan: no net for scan_in or scan_out $chain"
+    }
+
+    # Each chain starts and ends on an ungated flop near its pins. The scan ports make these two
+    # port registers, and on the ungated tree the clock tree stage can still move them toward the
+    # mean arrival.
+    set first_flop [scan_end_flop $flops $input_net]
+    if {$first_flop ne ""} {
+      set index [lsearch -exact $flops $first_flop]
+      set flops [linsert [lreplace $flops $index $index] 0 $first_flop]
+    }
+    set last_flop [scan_end_flop [lrange $flops 1 end] $output_net]
+    if {$last_flop ne ""} {
+      set index [lsearch -exact $flops $last_flop]
+      set flops [linsert [lreplace $flops $index $index] end $last_flop]
+    }
 
     # A chain must not end on a synchronizer's first stage, which may feed
     # nothing but the second stage.
@@ -226,11 +266,6 @@ proc scan_stitch {band_height} {
     }
     if {[llength $flops] == 0} {
       error "scan: chain $chain is empty"
-    }
-    set input_net [$block findNet "scan_in\[$chain\]"]
-    set output_net [$block findNet "scan_out\[$chain\]"]
-    if {$input_net == "NULL" || $output_net == "NULL"} {
-      error "scan: no net for scan_in or scan_out $chain"
     }
 
     set previous $input_net
