@@ -207,6 +207,30 @@ two to five of the ten macros work (for example X sample-major and W1 row in F1,
 with the A store writing a block every 128 cycles), which keeps the macros'
 Liberty power small next to the stated macro power.
 
+Clock tree
+----------
+
+The clock tree is built on LVT BUFx12f buffers, with clock wires estimated on M5,
+where they are routed. The builder puts the clock pins of the 108 clock gates on
+one tree and the ungated registers on another, and pads the second to match the
+first. Each SRAM hangs alone behind its own clock gate a few microns from its
+clock pin, so it is clocked one gate delay after the gate's input and lands 9 to
+51 ps ahead of the register mean at SS (run ``clock-tree``).
+
+Port budgets count from the mean clock arrival at the registers, so the
+constraints are read again once the tree is built, and the registers at the
+ports must lie within 30 ps of that mean at every corner. Because the builder
+takes no latency target for single pins, a step of our own
+(``flow/port_clocks.tcl``) follows the tree: an early port register gets a delay
+buffer on its clock pin, and a late one moves to a nearby leaf buffer that is
+clocked earlier. The scan chains start and end on ungated flip-flops, because the
+scan ports make those port registers too and a register behind a clock gate
+cannot be moved.
+
+Hold is repaired with ``scan_en`` free, so the shift paths are repaired too. The
+chain order (see Scan and clock gating) keeps most shift paths inside one clock
+branch, which cut the failing hold endpoints from 5,400 to 1,848.
+
 Size and throughput
 -------------------
 
