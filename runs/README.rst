@@ -12,6 +12,9 @@ reset-to-pin       placement    -0.025   -0.025   -0.015   not run    not run   
 trial-placement    placement    -0.009   -0.088   -0.008   not run    not run   28,946        trial-placement/record.rst
 cts-trial          clock tree   -0.028   -0.471   +0.008   stopped    not run   29,915        cts-trial/record.rst
 ci-1ffa167         placement    -0.001   -0.012   -0.007   not run    not run   28,958        (this table)
+macro-pair         global route -0.080   not read not read 64         not run   28,908        macro-pair/record.rst
+clock-tree         clock tree   +0.000   0.000    -0.000   not run    not run   29,448        clock-tree/record.rst
+first-pass-grt     global route +0.003   0.000    +0.002   0          not run   29,513        (this table)
 ================== ============ ======== ======== ======== ========== ========= ============= ==========================
 
 ``reset-to-pin`` was the placement of the same RTL before each port got its own
@@ -22,3 +25,12 @@ database; its global route was stopped before it finished. ``ci-1ffa167`` is the
 placement that CI made from a clean clone of commit ``1ffa167``, after the output
 queue's last flag was qualified with its valid: the worst path is the same
 transpose write select, now 1.4 ps short.
+
+``macro-pair`` compares two placements of the frozen netlist in the derived
+outline, with the A pair on the south and on the north edge; its figures are
+the north one's, on global-route wires with ideal clocks and before repair.
+``clock-tree`` is the clock tree stage on that placement with branch-ordered
+scan chains (WNS +0.09 ps, hold -0.08 ps on one scan-enable pin).
+``first-pass-grt`` is the global route stage of the same database, after repair
+on global-route parasitics (WNS +3.5 ps, hold +2.0 ps).
+
