@@ -4,7 +4,6 @@ read_db $::env(FLOW_BUILD)/4_cts.odb
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/clock_report.tcl
-source flow/port_clocks.tcl
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -30,16 +29,6 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_design.rpt
-
-# Port registers
-# On global-route parasitics the clock arrivals move by up to 30 ps against the placement estimate,
-# so the port registers are brought back toward the mean before timing repair.
-estimate_parasitics -global_routing
-report_clock_arrivals
-balance_port_registers core_clk 25
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_ports.rpt
 
 # Setup and hold repair
 # As after the tree, scan_en is held at 0 for setup and free for hold.
