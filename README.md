@@ -55,11 +55,14 @@ scan chain of the placed netlist. It takes about 45 minutes on 8 threads.
 | `make test-model` | The model's own tests |
 | `make test-unit` | Unit benches of the dot-product unit and the leaf modules |
 | `make bench` | The top-level bench through the sign-off command |
-| `make synth`, `make floorplan`, `make place` | The flow, one database a stage in build/flow |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | The flow, one database a stage in build/flow |
+| `make signoff` | The tile from a clean checkout through GDS, then `signoff run signoff/mlp_tile.toml` and the project's own checks on the final layout |
+| `make measure` | Outline and utilization, port-register skew, insertion delay, Vt mix and TT leakage of the final layout, each against its bar |
+| `make measure-fails` | The same measurements on a faulty copy of the clock tree database, where every bar must fail |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation and layers |
 | `make early` | `signoff run --early` on the placed database |
 | `make four-state` | Icarus run of the RTL: no control output unknown after reset |
-| `make scan-shift` | Icarus run of the placed netlist: a pattern through all eight scan chains |
+| `make scan-shift` | Icarus run of the placed netlist (or the netlist given to `tests/sim/run_scan_shift.sh`): a pattern through all eight scan chains |
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only its SIGNOFF PASS signs the tile off. It also needs
