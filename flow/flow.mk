@@ -44,12 +44,12 @@ $(FLOW_BUILD)/1_synth.v: flow/config.mk $(FLOW_SOURCES) constraints/func.sdc
 	  $(FLOW_BUILD)/1_synth_stat.txt | tee $(FLOW_BUILD)/1_synth_modules.txt
 	cp $(ORFS_NETLIST) $@
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
 	rm -f $@
 	set -o pipefail; /usr/bin/time -f 'floorplan: %e s' $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/2_floorplan.log
 	test -f $@
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
 	rm -f $@
 	set -o pipefail; /usr/bin/time -f 'place: %e s' $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/3_place.log
 	test -f $@
