@@ -1,6 +1,6 @@
 # Final stage: filler and decap cells, the hand-off netlist, DEF and timing on extracted parasitics
 
-read_db $::env(FLOW_BUILD)/5_route.odb
+read_db $::env(FLOW_BUILD)/5_eco.odb
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/clock_report.tcl
@@ -10,15 +10,21 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # Filler and decap cells
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The placer fills each gap with cells of its neighbours' implant, so every Vt flavour needs a set.
+set fill_masters {}
+foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach flavour {L R SL} {
+    lappend fill_masters ${size}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 check_supplies
 write_db $build_dir/final.odb
 
 # Hand-off views
-write_verilog $build_dir/final.v -remove_cells [find_physical_only_masters]
+write_verilog $build_dir/final.v -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_R]
 write_def $build_dir/final.def
 
 # Timing on extracted parasitics

@@ -69,10 +69,11 @@ check-floorplan-fails: $(FLOW_BUILD)/3_place.odb
 	grep 'FAIL port enc_feat_valid is not on the west edge' $(FLOW_BUILD)/logs/check_bad_pin.log
 
 # Clock tree, routing, filler and GDS
-.PHONY: cts grt route final gds
+.PHONY: cts grt route eco final gds
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
@@ -91,7 +92,13 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_grt.odb flow/route.tcl $(FLOW_COMMON)
 	set -o pipefail; /usr/bin/time -f 'route: %e s' $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_route.log
 	test -f $@
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON)
+# Timing ECO on the routed database
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/layer_adjustments.tcl flow/clock_report.tcl $(FLOW_COMMON)
+	rm -f $@
+	set -o pipefail; /usr/bin/time -f 'eco: %e s' $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_eco.log
+	test -f $@
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_eco.odb flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON)
 	rm -f $@
 	set -o pipefail; /usr/bin/time -f 'final: %e s' $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log
 	test -f $@

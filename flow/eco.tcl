@@ -1,0 +1,87 @@
+# Timing ECO on the routed database: repair on extracted parasitics, then reroute what changed
+
+read_db $::env(FLOW_BUILD)/5_route.odb
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/clock_report.tcl
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/layer_adjustments.tcl
+
+# Parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
+report_worst_slack -max
+report_tns
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min
+set_case_analysis 0 [get_ports scan_en]
+report_clock_arrivals
+
+# Cells and places before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# The router must see every change from here on, so the incremental mode starts first.
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 2
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# Nets of new, resized or moved cells lose their wires and are routed again
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "eco: [dict size $changed] nets rerouted"
+global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
+detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The kit's technology LEF has no antenna rules, so this check has nothing to find and there is no
+# diode cell to repair with.
+check_antennas -report_file $build_dir/5_eco_antennas.rpt
+check_placement -verbose
+global_connect
+
+# Timing after the round, on the new wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco.spef
+read_spef $build_dir/5_eco.spef
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -corner ss -group_path_count 20 -format end
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min
+report_checks -path_delay min -corner ff -group_path_count 20 -format end
+set_case_analysis 0 [get_ports scan_en]
+
+write_db $build_dir/5_eco.odb
