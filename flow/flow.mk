@@ -82,7 +82,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/port_clocks
 	set -o pipefail; /usr/bin/time -f 'cts: %e s' $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_cts.log
 	test -f $@
 
-$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/grt.tcl flow/layer_adjustments.tcl flow/clock_report.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/grt.tcl flow/clock_repeaters.tcl flow/layer_adjustments.tcl flow/clock_report.tcl $(FLOW_COMMON)
 	rm -f $@
 	set -o pipefail; /usr/bin/time -f 'grt: %e s' $(OPENROAD) flow/grt.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_grt.log
 	test -f $@

@@ -4,6 +4,7 @@ read_db $::env(FLOW_BUILD)/4_cts.odb
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/clock_report.tcl
+source flow/clock_repeaters.tcl
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -22,6 +23,19 @@ if {[catch {global_route -congestion_iterations 30 -verbose \
   write_db $build_dir/5_grt_failed.odb
   error $message
 }
+
+# Clock repeaters
+# The detailed placer is set up before the edits, since buffer insertion legalizes through it, and
+# the incremental route starts before them so that it sees every change.
+estimate_parasitics -global_routing
+report_clock_arrivals
+detailed_placement
+global_route -start_incremental
+insert_clock_repeaters 50
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_clock.rpt
+estimate_parasitics -global_routing
+report_clock_arrivals
 
 # Electrical repair
 estimate_parasitics -global_routing
