@@ -227,6 +227,15 @@ clocked earlier. The scan chains start and end on ungated flip-flops, because th
 scan ports make those port registers too and a register behind a clock gate
 cannot be moved.
 
+The routed clock wires are slower than the tree builder's estimate where an upper
+buffer drives leaves far away. On global-route parasitics the last upper buffers
+of the east half, at x = 196 um, reach their leaf buffers along the east edge
+through 60 to 90 ps of wire, so the loss port registers came 60 ps late and 100
+of the port registers at SS (133 at FF) fell outside the window. The global route
+stage therefore gives every clock buffer whose leaf loads lie over 50 ps of wire
+away a repeater halfway to them (``flow/clock_repeaters.tcl``). Three repeaters
+brought every port register inside the window at SS and FF on the same database.
+
 Hold is repaired with ``scan_en`` free, so the shift paths are repaired too. The
 chain order (see Scan and clock gating) keeps most shift paths inside one clock
 branch, which cut the failing hold endpoints from 5,400 to 1,848.

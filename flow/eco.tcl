@@ -24,13 +24,6 @@ report_worst_slack -min
 set_case_analysis 0 [get_ports scan_en]
 report_clock_arrivals
 
-# Cells and places before the repair
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # Repair
 # The router must see every change from here on, so the incremental mode starts first.
 global_route -start_incremental
@@ -41,27 +34,16 @@ repair_timing -hold -hold_margin 2
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# Nets of new, resized or moved cells lose their wires and are routed again
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed {
+# Every signal net loses its wires and is routed again from its guides. The router rerouted all
+# guides even with the unchanged nets' wires in place, broke 10,814 of them and crashed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::report "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
 detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
