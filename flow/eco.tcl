@@ -27,8 +27,10 @@ report_clock_arrivals
 # Repair
 # The router must see every change from here on, so the incremental mode starts first.
 global_route -start_incremental
+# No buffering moves: rebuffering reads the global routes, and after the clock repeaters one of
+# them (an input buffer's net) no longer reached both pins (RSZ-0074).
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffering
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 2
 set_case_analysis 0 [get_ports scan_en]
