@@ -55,6 +55,9 @@ check_antennas -report_file $build_dir/5_eco_antennas.rpt
 check_placement -verbose
 global_connect
 
+# The database is written ahead of the extraction, which drops the router's patches.
+write_db $build_dir/5_eco.odb
+
 # Timing after the round, on the new wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_eco.spef
@@ -67,5 +70,3 @@ unset_case_analysis [get_ports scan_en]
 report_worst_slack -min
 report_checks -path_delay min -corner ff -group_path_count 20 -format end
 set_case_analysis 0 [get_ports scan_en]
-
-write_db $build_dir/5_eco.odb
