@@ -47,7 +47,8 @@ the four-state reset simulation, `signoff run signoff/mlp_tile.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through placement, holds the placed
 design to the floorplan targets (and shows that check failing on a bad database),
 runs `signoff --early` on the placed database and shifts a pattern through every
-scan chain of the placed netlist. It takes about 45 minutes on 8 threads.
+scan chain of the placed netlist. It took 18 minutes on 8 threads for commit
+`28942a2`.
 
 | Target | What it does |
 |---|---|
@@ -55,7 +56,7 @@ scan chain of the placed netlist. It takes about 45 minutes on 8 threads.
 | `make test-model` | The model's own tests |
 | `make test-unit` | Unit benches of the dot-product unit and the leaf modules |
 | `make bench` | The top-level bench through the sign-off command |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | The flow, one database a stage in build/flow |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | The flow, one database a stage in build/flow; `eco` repairs timing and slew on the extracted parasitics of the routed tile and routes it again |
 | `make signoff` | The tile from a clean checkout through GDS, then `signoff run signoff/mlp_tile.toml` and the project's own checks on the final layout |
 | `make measure` | Outline and utilization, port-register skew, insertion delay, Vt mix and TT leakage of the final layout, each against its bar |
 | `make measure-fails` | The same measurements on a faulty copy of the clock tree database, where every bar must fail |
