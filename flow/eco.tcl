@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then route the tile again
+# Timing ECO on the routed database: repair on extracted parasitics, then route the tile again on its guides
 
 read_db $::env(FLOW_BUILD)/5_route.odb
 source flow/setup.tcl
@@ -24,10 +24,16 @@ report_worst_slack -min
 set_case_analysis 0 [get_ports scan_en]
 report_clock_arrivals
 
+# Repair
+# The router must see every change from here on, so the incremental mode starts first. A fresh
+# global route of the whole tile after the repair was tried instead, and it lost 55 ps of setup
+# and 35 ps of hold against these guides, to which the earlier repairs were tuned.
+global_route -start_incremental
+set block [ord::get_db_block]
+
 # SRAM clock gates
 # Each SRAM's clock gate drives the macro's clock pin alone, and at x1 its output slewed 390 to 530 ps
 # at SS against the limit of 320. They take the x4 size of the same flavour.
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match ICGx1_* $master]} continue
@@ -39,22 +45,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair
-# No incremental global route here: with one open, rebuffering read its routes and stopped on one
-# that no longer reached its pins (RSZ-0074). The whole tile is routed again below anyway.
-# The hold margin covers the 3 ps by which the sign-off extraction read hold worse than ours.
-repair_design
+# No buffering moves: rebuffering reads the global routes, and after the clock repeaters one of
+# them (an input buffer's net) no longer reached both pins (RSZ-0074). The hold margin covers the
+# 3 ps by which the sign-off extraction read hold worse than ours.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffering
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 6
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-check_placement -verbose
 
-# Global and detailed route of the whole tile
-# The router assigned tracks to every guide even with the unchanged nets' wires in place, broke
-# 10,814 nets and crashed, so every signal net loses its wires and is routed again.
+# Every signal net loses its wires and is routed again from its guides. The router rerouted all
+# guides even with the unchanged nets' wires in place, broke 10,814 of them and crashed.
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
@@ -62,13 +64,13 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-pin_access
-global_route -congestion_iterations 30 -verbose -congestion_report_file $build_dir/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
 detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # The kit's technology LEF has no antenna rules, so this check has nothing to find and there is no
 # diode cell to repair with.
 check_antennas -report_file $build_dir/5_eco_antennas.rpt
+check_placement -verbose
 global_connect
 
 # The database is written ahead of the extraction, which drops the router's patches.
