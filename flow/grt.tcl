@@ -47,8 +47,10 @@ global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestio
 # Setup and hold repair
 # As after the tree, scan_en is held at 0 for setup and free for hold.
 estimate_parasitics -global_routing
+# The 50 ps setup margin covers the step to routed parasitics, which cost the transpose write paths
+# 40 to 50 ps without it. With the margin the repair reached +20 ps, and the routed tile -5 ps.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 50
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
