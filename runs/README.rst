@@ -15,6 +15,10 @@ ci-1ffa167         placement    -0.001   -0.012   -0.007   not run    not run   
 macro-pair         global route -0.080   not read not read 64         not run   28,908        macro-pair/record.rst
 clock-tree         clock tree   +0.000   0.000    -0.000   not run    not run   29,448        clock-tree/record.rst
 first-pass-grt     global route +0.003   0.000    +0.002   0          not run   29,513        (this table)
+first-pass         routed       -0.046   -2.166   -0.013   0          0         29,535        first-pass/record.rst
+first-signoff      sign-off     -0.049   -5.62    -0.003   0          35,043    29,514        first-signoff/record.rst
+eco-reroute        ECO          -0.104   -17.14   -0.038   0          0         not read      (this table)
+RELEASE_ROW
 ================== ============ ======== ======== ======== ========== ========= ============= ==========================
 
 ``reset-to-pin`` was the placement of the same RTL before each port got its own
