@@ -240,6 +240,31 @@ Hold is repaired with ``scan_en`` free, so the shift paths are repaired too. The
 chain order (see Scan and clock gating) keeps most shift paths inside one clock
 branch, which cut the failing hold endpoints from 5,400 to 1,848.
 
+Timing closure
+--------------
+
+Each stage repairs on the best parasitics it has, with a margin for the step to
+the next. The clock tree stage repairs on placement estimates, the global route
+stage on global-route parasitics with 50 ps of setup margin and 5 ps of hold
+margin, and the ECO stage on the extracted wires of the routed tile with 6 ps of
+hold margin. The setup margin is the step that the transpose write paths took
+from global route to the routed tile without it, 40 to 50 ps (runs
+``first-pass`` and ``release``).
+
+The ECO stage (``flow/eco.tcl``) reads the routed database and keeps its global
+routes. It sizes the SRAM clock gates to x4, repairs setup without new buffers,
+since buffering reads the global routes and stopped on a stale one, and repairs
+hold. Every signal net is then routed again on its guides, because the router
+does not accept the kept wires beside the changed nets. A new global route of the
+whole tile was tried instead and lost 55 ps of setup. The database is written
+before the extraction for the final timing report, which would drop the router's
+patches.
+
+The critical paths are the transpose unit's write select into its buffer
+elements. The elements sit behind the transpose clock gates, whose tree shares no
+buffer with the ungated tree that clocks the pass sequencer, so the 5% derate
+applies to the whole insertion delay of about 450 ps at both ends.
+
 Size and throughput
 -------------------
 

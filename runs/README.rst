@@ -18,7 +18,8 @@ first-pass-grt     global route +0.003   0.000    +0.002   0          not run   
 first-pass         routed       -0.046   -2.166   -0.013   0          0         29,535        first-pass/record.rst
 first-signoff      sign-off     -0.049   -5.62    -0.003   0          35,043    29,514        first-signoff/record.rst
 eco-reroute        ECO          -0.104   -17.14   -0.038   0          0         not read      (this table)
-RELEASE_ROW
+release            sign-off     -0.049   -5.21    -0.002   0          0         29,522        release/record.rst
+MARGIN_ROW
 ================== ============ ======== ======== ======== ========== ========= ============= ==========================
 
 ``reset-to-pin`` was the placement of the same RTL before each port got its own
@@ -38,3 +39,13 @@ scan chains (WNS +0.09 ps, hold -0.08 ps on one scan-enable pin).
 ``first-pass-grt`` is the global route stage of the same database, after repair
 on global-route parasitics (WNS +3.5 ps, hold +2.0 ps).
 
+
+``first-pass`` is the release clone of commit ``28942a2`` through detailed
+routing, before the clock repeaters; its figures are on our extraction after
+the route. ``first-signoff`` is the first run through the sign-off command,
+with its figures from the command; its DRC column counts the router's markers,
+which came from the ECO stage writing its database after the extraction.
+``eco-reroute`` was an ECO stage that routed the whole tile afresh after the
+repair, on the release clone (our extraction, hold at either corner); it was
+replaced. ``release`` is ``make signoff`` from a clean clone, with figures from
+the sign-off command.

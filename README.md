@@ -9,35 +9,55 @@ tensor held in ten SRAMs on the tile. It is built for 850 MHz at the slow corner
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed tile](runs/trial-placement/layout.png)
+![Routed tile](runs/release/layout.png)
 
-*Placed tile, 282 x 188 um: SRAMs in green, standard cells in blue, pins in red
-(run `trial-placement`).*
+*Routed tile, 283.86 x 189.24 um: SRAMs in green, standard cells in blue, pins in
+red (run `release`).*
 
 ## Status
 
-The RTL is complete at full size and passes every bench run bit-exact against
-the reference model. The flow reaches placement with scan flip-flops swapped in
-and stitched. The clock tree, routing, GDS and the full sign-off run are not done
-yet, so the tile is **not signed off**. The RTL is not frozen, and the outline
-below is provisional until it is.
+The RTL is frozen at commit `1ffa167` and passes every bench run bit-exact
+against the reference model. The outline was derived from the frozen netlist:
+283.86 x 189.24 um (3:2, 53,718 um²) at 54.08% utilization. The flow takes the
+tile through scan insertion, clock tree, global and detailed routing, a timing
+ECO on the routed database, filler and GDS, and `make signoff` runs the sign-off
+command and our own checks on the result.
+
+The last full run (`release`) ended in **SIGNOFF FAIL**, so the tile is **not
+signed off**. Routing, DRC, LVS, IR drop, power, gate-level simulation,
+equivalence and crossings pass. Setup at SS misses by 48.9 ps on the transpose
+write paths, hold misses by up to 2.5 ps on two endpoints, the clock slew at
+the output queue's registers exceeds 60 ps at TT, and 165 signal pins exceed
+the slew limit at SS. Each miss stands in [signoff/pending](signoff/pending)
+with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Dot-product units (from the first synthesis) | 2 to 4 | 2 | `first-synthesis` |
-| Cells after synthesis | about 50,000 (ceiling 150,000 logic cells) | 59,589 (ORFS), 49,039 (Yosys and ABC alone) | `first-synthesis` |
-| Pass time, times units | at most 16,384 | 8,192 x 2 = 16,384 | `signoff --only bench`, workload |
-| Batch time, times units | at most 102,400 | 49,286 x 2 = 98,572 | `signoff --only bench`, workload |
-| Last error word to first gradient word | at most 36 cycles | 34 | `signoff --only bench`, workload |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` |
-| Coverage (lines, branches) | 90%, 90% | 100%, 98.8% | `signoff --only coverage` |
-| Setup at SS after placement, scan flops in, ideal clocks | WNS at least -0.059 ns | -0.001 ns (TNS -0.012 ns) | `ci-1ffa167` |
-| Outline | 3:2 at 54% | 282 x 188 um, 54.1% (provisional) | `trial-placement` |
-| Scan chains, shift simulation of the placed netlist | 8 chains, every flop | 7 x 1,317 to 1,318 and 107 flops, pattern shifted through all | `make scan-shift` |
-| Control outputs known after reset (Icarus, four-state) | none unknown | none unknown | `make four-state` |
-| Hold at FF, routing, DRC, LVS, IR drop, leakage ECO | requirement 8 and 9 | not run | |
+| Dot-product units | 2 to 4 | 2 | `first-synthesis` |
+| Cells after synthesis | about 50,000 (sign-off: at most 150,000 logic cells) | 59,563 (54,823 logic cells) | `release` |
+| Pass time, times units | at most 16,384 | 8,192 x 2 = 16,384 | `release`, workload |
+| Batch time, times units | at most 102,400 | 49,286 x 2 = 98,572 | `release`, workload |
+| Last error word to first gradient word | at most 36 cycles | 34 | `release`, workload |
+| Mutants caught (all, control) | 85%, 70% | 27 of 30, 19 of 20 | `release` |
+| Coverage (lines, branches) | 90%, 90% | 100%, 98.8% | `release` |
+| Outline | 3:2 at 54% | 283.86 x 189.24 um, 54.08% frozen, 57.19% placed | `release`, `make measure` |
+| Setup at SS, 850 MHz | WNS at least 0 | -48.9 ps (TNS -5.21 ns) | `release` |
+| Hold at SS and FF | at least 0 | -1.5 ps at SS, -2.5 ps at FF | `release` |
+| Port-register skew (core_clk) | within 30 ps of the mean | +25.9 ps worst, SS and FF | `release`, `make measure` |
+| Insertion delay, register skew at SS | at most 600 ps, 150 ps | 508.8 ps mean, 124.1 ps | `release`, `make measure` |
+| Clock slew at the registers, TT | at most 60 ps | 171 ps on 289 of 9,331 pins | `release` |
+| Signal slew at SS | at most 320 ps | 165 pins over, worst 423 ps | `release` |
+| Static IR drop | at most 3% a rail | 1.84% | `release` |
+| Power at TT, workload | reported | 65.08 mW (43.0 mW in SRAMs) | `release` |
+| Vt mix by cell count | SLVT at most 28%, RVT at least 30% | SLVT 27.7%, RVT 49.3% | `release`, `make measure` |
+| TT leakage | reported | 1.507 mW (0.218 mW in standard cells) | `release`, `make measure` |
+| Routing, DRC, LVS | clean | clean | `release` |
+| Scan chains, shift simulation of the final netlist | 8 chains, every flop | 7 x 1,317 to 1,318 and 107 flops, pattern shifted through all | `release` |
+| Control outputs known after reset (Icarus, four-state) | none unknown | none unknown | `release` |
 
-The flow and bench figures come from commit `1ffa167` (the CI run of that commit), the picture from `1bc1bd9`; [runs/README.rst](runs/README.rst) holds the run table and records.
+The leakage ECO of requirement 9 has not been run; the Vt mix above is that of
+the first closure. [runs/README.rst](runs/README.rst) holds the run table and
+records.
 
 ## Building and testing
 
