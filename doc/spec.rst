@@ -249,7 +249,8 @@ stage on global-route parasitics with 50 ps of setup margin and 5 ps of hold
 margin, and the ECO stage on the extracted wires of the routed tile with 6 ps of
 hold margin. The setup margin is the step that the transpose write paths took
 from global route to the routed tile without it, 40 to 50 ps (runs
-``first-pass`` and ``release``).
+``first-pass`` and ``release``). With the margin the routed tile met setup at
+sign-off with 14.6 ps to spare (run ``grt-margin``).
 
 The ECO stage (``flow/eco.tcl``) reads the routed database and keeps its global
 routes. It sizes the SRAM clock gates to x4, repairs setup without new buffers,

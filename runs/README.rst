@@ -19,7 +19,7 @@ first-pass         routed       -0.046   -2.166   -0.013   0          0         
 first-signoff      sign-off     -0.049   -5.62    -0.003   0          35,043    29,514        first-signoff/record.rst
 eco-reroute        ECO          -0.104   -17.14   -0.038   0          0         not read      (this table)
 release            sign-off     -0.049   -5.21    -0.002   0          0         29,522        release/record.rst
-MARGIN_ROW
+grt-margin         sign-off     +0.015   0.000    -0.003   0          0         29,528        grt-margin/record.rst
 ================== ============ ======== ======== ======== ========== ========= ============= ==========================
 
 ``reset-to-pin`` was the placement of the same RTL before each port got its own
@@ -49,3 +49,6 @@ which came from the ECO stage writing its database after the extraction.
 repair, on the release clone (our extraction, hold at either corner); it was
 replaced. ``release`` is ``make signoff`` from a clean clone, with figures from
 the sign-off command.
+``grt-margin`` takes the release run's clock tree database through a global
+route stage that repairs with 50 ps of setup margin, and on to sign-off; its
+figures are the sign-off command's.

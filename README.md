@@ -9,10 +9,10 @@ tensor held in ten SRAMs on the tile. It is built for 850 MHz at the slow corner
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed tile](runs/release/layout.png)
+![Routed tile](runs/grt-margin/layout.png)
 
 *Routed tile, 283.86 x 189.24 um: SRAMs in green, standard cells in blue, pins in
-red (run `release`).*
+red (run `grt-margin`).*
 
 ## Status
 
@@ -23,41 +23,43 @@ tile through scan insertion, clock tree, global and detailed routing, a timing
 ECO on the routed database, filler and GDS, and `make signoff` runs the sign-off
 command and our own checks on the result.
 
-The last full run (`release`) ended in **SIGNOFF FAIL**, so the tile is **not
-signed off**. Routing, DRC, LVS, IR drop, power, gate-level simulation,
-equivalence and crossings pass. Setup at SS misses by 48.9 ps on the transpose
-write paths, hold misses by up to 2.5 ps on two endpoints, the clock slew at
-the output queue's registers exceeds 60 ps at TT, and 165 signal pins exceed
-the slew limit at SS. Each miss stands in [signoff/pending](signoff/pending)
-with its figure and cause.
+The tile is **not signed off**. On the last full run (`grt-margin`) every
+failure of the sign-off command is on the pending list, and setup at SS is met
+with 14.6 ps to spare. Routing, DRC, LVS, IR drop, power, gate-level
+simulation, equivalence and crossings pass. Open are one hold endpoint at FF
+(-2.7 ps), the clock slew at the output queue's registers (175.6 ps at TT
+against 60 ps), 184 signal pins over the slew limit at SS, and the SLVT share
+of 28.1% that our own measurement finds against the bar of 28%. Each stands in
+[signoff/pending](signoff/pending) with its figure and cause. The clean-clone
+`make signoff` (run `release`) predates the setup margin and missed setup by
+48.9 ps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Dot-product units | 2 to 4 | 2 | `first-synthesis` |
-| Cells after synthesis | about 50,000 (sign-off: at most 150,000 logic cells) | 59,563 (54,823 logic cells) | `release` |
-| Pass time, times units | at most 16,384 | 8,192 x 2 = 16,384 | `release`, workload |
-| Batch time, times units | at most 102,400 | 49,286 x 2 = 98,572 | `release`, workload |
-| Last error word to first gradient word | at most 36 cycles | 34 | `release`, workload |
-| Mutants caught (all, control) | 85%, 70% | 27 of 30, 19 of 20 | `release` |
-| Coverage (lines, branches) | 90%, 90% | 100%, 98.8% | `release` |
-| Outline | 3:2 at 54% | 283.86 x 189.24 um, 54.08% frozen, 57.19% placed | `release`, `make measure` |
-| Setup at SS, 850 MHz | WNS at least 0 | -48.9 ps (TNS -5.21 ns) | `release` |
-| Hold at SS and FF | at least 0 | -1.5 ps at SS, -2.5 ps at FF | `release` |
-| Port-register skew (core_clk) | within 30 ps of the mean | +25.9 ps worst, SS and FF | `release`, `make measure` |
-| Insertion delay, register skew at SS | at most 600 ps, 150 ps | 508.8 ps mean, 124.1 ps | `release`, `make measure` |
-| Clock slew at the registers, TT | at most 60 ps | 171 ps on 289 of 9,331 pins | `release` |
-| Signal slew at SS | at most 320 ps | 165 pins over, worst 423 ps | `release` |
-| Static IR drop | at most 3% a rail | 1.84% | `release` |
-| Power at TT, workload | reported | 65.08 mW (43.0 mW in SRAMs) | `release` |
-| Vt mix by cell count | SLVT at most 28%, RVT at least 30% | SLVT 27.7%, RVT 49.3% | `release`, `make measure` |
-| TT leakage | reported | 1.507 mW (0.218 mW in standard cells) | `release`, `make measure` |
-| Routing, DRC, LVS | clean | clean | `release` |
-| Scan chains, shift simulation of the final netlist | 8 chains, every flop | 7 x 1,317 to 1,318 and 107 flops, pattern shifted through all | `release` |
-| Control outputs known after reset (Icarus, four-state) | none unknown | none unknown | `release` |
+| Cells after synthesis | about 50,000 (sign-off: at most 150,000 logic cells) | 59,563 (54,823 logic cells) | `grt-margin` |
+| Pass time, times units | at most 16,384 | 8,192 x 2 = 16,384 | `grt-margin`, workload |
+| Batch time, times units | at most 102,400 | 49,286 x 2 = 98,572 | `grt-margin`, workload |
+| Last error word to first gradient word | at most 36 cycles | 34 | `grt-margin`, workload |
+| Mutants caught (all, control) | 85%, 70% | 27 of 30, 19 of 20 | `grt-margin` |
+| Coverage (lines, branches) | 90%, 90% | 100%, 98.8% | `grt-margin` |
+| Outline | 3:2 at 54% | 283.86 x 189.24 um, 54.08% frozen, 57.20% placed | `grt-margin`, `make measure` |
+| Setup at SS, 850 MHz | WNS at least 0 | +14.6 ps | `grt-margin` |
+| Hold at SS and FF | at least 0 | -2.7 ps at FF, one endpoint | `grt-margin` |
+| Port-register skew (core_clk) | within 30 ps of the mean | +25.7 ps worst, SS and FF | `grt-margin`, `make measure` |
+| Insertion delay, register skew at SS | at most 600 ps, 150 ps | 508.2 ps mean, 122.7 ps | `grt-margin`, `make measure` |
+| Clock slew at the registers, TT | at most 60 ps | 175.6 ps on 296 of 9,331 pins | `grt-margin` |
+| Signal slew at SS | at most 320 ps | 184 pins over, worst 426 ps | `grt-margin` |
+| Static IR drop | at most 3% a rail | 1.84% | `grt-margin` |
+| Power at TT, workload | reported | 65.10 mW (43.0 mW in SRAMs) | `grt-margin` |
+| Vt mix by cell count | SLVT at most 28%, RVT at least 30% | SLVT 28.1%, RVT 48.9% | `grt-margin`, `make measure` |
+| TT leakage | reported | 1.509 mW (0.220 mW in standard cells) | `grt-margin`, `make measure` |
+| Routing, DRC, LVS | clean | clean | `grt-margin` |
+| Scan chains, shift simulation of the final netlist | 8 chains, every flop | 7 x 1,317 to 1,318 and 107 flops, pattern shifted through all | `grt-margin` |
+| Control outputs known after reset (Icarus, four-state) | none unknown | none unknown | `grt-margin` |
 
-The leakage ECO of requirement 9 has not been run; the Vt mix above is that of
-the first closure. [runs/README.rst](runs/README.rst) holds the run table and
-records.
+The leakage ECO of requirement 9 has not been run. [runs/README.rst](runs/README.rst)
+holds the run table and records.
 
 ## Building and testing
 
