@@ -342,8 +342,10 @@ for 19,263.2 um², so the standard cells take 7,634.4 um². The scan swap adds
 activation macros), 27,913.5 um² in all. At 54% utilization the core needs
 51,692 um². The die is therefore 283.86 x 189.24 um (3:2, wider than tall,
 53,718 um²), and its core, inset by 2.16 um on every side, measures 279.54 x
-184.92 um and is 54.0% used. Every flow script takes the outline from one place
-(``flow/outline.tcl``).
+184.92 um and is 54.0% used. Snapped to whole sites and rows, the core of the
+database is 279.504 x 184.68 um (51,618.8 um²), which the frozen netlist fills to
+54.08% (``make measure``, run ``grt-margin``). Every flow script takes the
+outline from one place (``flow/outline.tcl``).
 
 Every macro stands upright, 84 um tall, with all its pins on one long edge on
 M4. They sit in six columns, each pin edge facing the logic. The four outer
