@@ -41,7 +41,8 @@ Verdict
 -------
 
 ``SIGNOFF FAIL`` with the release run's pending list, whose setup row no longer
-had a failure under it. With that row removed, every failure is on the list:
+had a failure under it. With that row removed, ``signoff run --only
+slack,clocks,electrical`` found all three OPEN, so every failure is on the list:
 hold at FF (one endpoint, -2.7 ps), the clock slew at the output queue's
 registers (175.6 ps at TT on 296 pins) and signal slew at SS (184 pins, worst
 426 ps). Routing, DRC, LVS, IR drop (1.84%), power (65.10 mW), gate-level
