@@ -3,6 +3,7 @@
 LEAKAGE_BUILD ?= build/leakage
 LEAKAGE_THREADS ?= 4
 LEAKAGE_CONFIG := signoff/mlp_tile_leakage.toml
+LEAKAGE_FAULTS ?= build/leakage-fails
 export LEAKAGE_BUILD
 
 LEAKAGE_OPENROAD = openroad -no_init -no_splash -threads $(LEAKAGE_THREADS) -exit
@@ -11,7 +12,7 @@ LEAKAGE_ORFS_RESULTS = $(LEAKAGE_ORFS_WORK)/results/asap7/mlp_tile/base
 LEAKAGE_ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(LEAKAGE_ORFS_WORK) NUM_CORES=$(LEAKAGE_THREADS)
 
-.PHONY: leakage leakage-gds leakage-measure leakage-signoff
+.PHONY: leakage leakage-gds leakage-measure leakage-signoff leakage-fails
 leakage: $(LEAKAGE_BUILD)/leakage.odb
 leakage-gds: $(LEAKAGE_BUILD)/leakage.gds
 
@@ -23,6 +24,20 @@ $(LEAKAGE_BUILD)/leakage.odb: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef f
 	rm -f $@
 	set -o pipefail; /usr/bin/time -f 'leakage: %e s' $(LEAKAGE_OPENROAD) flow/leakage.tcl 2>&1 | tee $(LEAKAGE_BUILD)/logs/leakage.log
 	test -f $@
+
+# The final margin check must fail on a bad input. With LEAKAGE_FAULT set, the stage skips the bands
+# and puts the SLVT and LVT cells of the worst setup path on RVT, and that check has to stop it by
+# name. The run keeps its report and log in a folder of its own.
+leakage-fails: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
+	rm -rf $(LEAKAGE_FAULTS)
+	mkdir -p $(LEAKAGE_FAULTS)
+	! LEAKAGE_BUILD=$(LEAKAGE_FAULTS) LEAKAGE_FAULT=1 /usr/bin/time -f 'leakage-fails: %e s' $(LEAKAGE_OPENROAD) flow/leakage.tcl \
+	  > $(LEAKAGE_FAULTS)/leakage.log 2>&1 || { tail -n 20 $(LEAKAGE_FAULTS)/leakage.log; echo "leakage-fails: the stage passed"; exit 1; }
+	grep '^FIGURE fault ' $(LEAKAGE_FAULTS)/leakage.log \
+	  || { tail -n 20 $(LEAKAGE_FAULTS)/leakage.log; echo "leakage-fails: no fault was planted"; exit 1; }
+	grep 'violations of the margins after the last band' $(LEAKAGE_FAULTS)/leakage.log \
+	  || { tail -n 20 $(LEAKAGE_FAULTS)/leakage.log; echo "leakage-fails: the margin check did not fail"; exit 1; }
+	grep '^leakage-fails: ' $(LEAKAGE_FAULTS)/leakage.log
 
 # The platform's stream-out step runs in a work folder of the ECO's own, so that it never takes the
 # closed database's DEF or GDS from the flow's folder.

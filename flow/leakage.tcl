@@ -453,6 +453,27 @@ proc offenders {violation batch all} {
 # pass works down from the cells with the most slack in bands (ps above the setup margin). A band's
 # cells are swapped together, timed, and the offenders are undone until no margin is broken.
 set bands {400 200 120 80 55 40 30 22 15 9 4 0}
+
+# Fault run
+# With LEAKAGE_FAULT set the bands are skipped, and every SLVT and LVT candidate on the worst setup
+# path goes to RVT instead, so the margin check after the last band must fail. The check errors
+# before any view is written.
+if {[info exists ::env(LEAKAGE_FAULT)]} {
+  set bands {}
+  set worst [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$worst eq ""} { error "fault run: no setup path found" }
+  set endpoint [get_full_name [$worst pin]]
+  set slack [ps [$worst slack]]
+  set slowed 0
+  foreach name [dict keys [path_cells [[$worst path] pins]]] {
+    if {![dict exists $current $name] || [dict get $current $name] eq "R"} continue
+    set_flavour $name R
+    incr slowed
+  }
+  if {!$slowed} { error "fault run: no SLVT or LVT candidate on the worst setup path to $endpoint" }
+  record [format "FIGURE fault %d cells to RVT on the worst setup path, %+.2f ps to %s" $slowed $slack $endpoint]
+}
+
 foreach {target sources} {R {SL L} L {SL}} {
   set done {}
   set returns {}
