@@ -5,7 +5,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/mlp_tile.toml
 THREADS ?= 8
 
-.PHONY: all cases check-cases test-model test-unit prove-mutants bench mutants function early ci signoff release clean
+.PHONY: all cases check-cases test-model test-unit prove-mutants bench mutants function early ci signoff signoff-closed release clean
 
 all: place
 
@@ -35,31 +35,41 @@ include flow/flow.mk
 include tests/sim/sim.mk
 include flow/measure.mk
 include flow/leakage.mk
+include flow/rev2.mk
 include flow/views.mk
 
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
-# Full sign-off from a clean checkout: the closed tile through GDS, the sign-off command and the
-# project's own checks on its layout, then the same for the leakage ECO, and the hand-off views of the
-# ECO with their read-back. Every step runs even when an earlier one fails, and the target fails if
-# any did.
-signoff: gds
+# Full sign-off from a clean checkout: the closed tile through GDS with the sign-off command and the
+# project's own checks on its layout, the leakage ECO and revision 2 on it with the same checks, side
+# by side, and then the hand-off views of revision 2 with their read-back. Every step runs even when
+# an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record renews the figures
+# in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+export SIGNOFF_FLAGS
+
+signoff:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
-	$(MAKE) four-state || status=1; \
-	bash tests/sim/run_scan_shift.sh $(BUILD)/flow/final.v || status=1; \
-	$(MAKE) measure MEASURE_DB=$(BUILD)/flow/final.odb || status=1; \
-	$(MAKE) leakage-signoff || status=1; \
+	$(MAKE) -k -j 3 signoff-closed leakage-signoff rev2-signoff || status=1; \
 	$(MAKE) views views-check || status=1; \
 	exit $$status
 
-# Release bars on both databases, after make signoff
+signoff-closed: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) four-state || status=1; \
+	bash tests/sim/run_scan_shift.sh $(BUILD)/flow/final.v || status=1; \
+	$(MAKE) measure MEASURE_DB=$(BUILD)/flow/final.odb || status=1; \
+	exit $$status
+
+# Release bars on every configuration, after make signoff
 release:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release -j $(THREADS) || status=1; \
 	signoff run $(LEAKAGE_CONFIG) --release --out $(BUILD)/signoff/release_leakage -j $(THREADS) || status=1; \
+	signoff run $(REV2_CONFIG) --release --out $(BUILD)/signoff/release_rev2 -j $(THREADS) || status=1; \
 	exit $$status
 
 # Proof that three surviving mutants change no output, and its failure on a faulty harness
@@ -67,7 +77,7 @@ prove-mutants:
 	bash tests/mutants/prove_equivalent.sh $(BUILD)/mutants/proof
 	! bash tests/mutants/prove_equivalent.sh --bad $(BUILD)/mutants/proof_bad
 
-ci: check-cases test-model test-unit prove-mutants four-state function place check-floorplan check-floorplan-fails early scan-shift
+ci: check-cases test-model test-unit prove-mutants four-state function rev2-function place check-floorplan check-floorplan-fails early scan-shift
 
 clean:
 	rm -rf $(BUILD)/*

@@ -224,14 +224,16 @@ an unused or read-only index is acknowledged and has no effect.
 ======= =============== ====== ===================================================
 Index   Register        Access Contents
 ======= =============== ====== ===================================================
-0x00    ID              RO     31:16 ``0x4D4C``, 15:8 revision ``0x01``,
+0x00    ID              RO     31:16 ``0x4D4C``, 15:8 revision ``0x02``,
                                7:0 ``DOT_UNITS``
 0x01    CONTROL         RW     0 run, 1 weight hold. Reset value 0
 0x02    STATUS          RO     0 core in reset, 1 batch running,
                                2 X store complete, 3 dY store complete,
                                4 W1 row, 5 W1 column, 6 W2 row, 7 W2 column
                                store complete, 10:8 current pass
-                               (0 none, 1 F1, 2 F2, 3 G2, 4 EH, 5 G1, 6 EX)
+                               (0 none, 1 F1, 2 F2, 3 G2, 4 EH, 5 G1, 6 EX),
+                               11 non-finite gradient, 12 non-finite input
+                               error, 31:16 batch count (15:0)
 0x03    PASS_CYCLES     RO     Longest pass since the core reset, in ``core_clk``
                                cycles from the pass's first tile issue to its
                                last tile issue, both counted (15:0)
@@ -244,10 +246,42 @@ the pass change and show only in the batch time.
 
 The core copies CONTROL through a handshake when it leaves reset and before each
 batch, while it is idle. Bit 0 of STATUS and the values that the core reports
-(bits 7:1 and 10:8 of STATUS, PASS_CYCLES and BATCH_COUNT) are copied to the
+(bits 12:1 of STATUS, PASS_CYCLES and BATCH_COUNT) are copied to the
 register side by a second handshake, at least once every 16 ``cfg_clk`` cycles
 while both sides are out of reset, so a read returns a value at most that old.
 While the core is in reset, the core's values read as 0 and STATUS bit 0 reads 1.
+
+Non-finite flags
+~~~~~~~~~~~~~~~~
+
+The training software scales its loss and must skip a batch whose gradients or
+input error overflowed. It reads STATUS alone for this, once per batch, and does
+not look at the values themselves. Bit 11 is 1 when at least one FP32 value of
+the batch's gradients (dW2 in G2, dW1 in G1) has an exponent field of all ones,
+an infinity or a NaN. Bit 12 is 1 when at least one BF16 value of the input error
+(dX in EX, after rounding, as the encoder link carries it) has an exponent field
+of all ones. A finite FP32 result that rounds to a BF16 infinity counts. The
+values are checked as the passes hand them to the output queue, so backpressure
+on the links changes nothing.
+
+Bit 11 takes its new value at the edge at which the last G1 result enters the
+output queue, the same edge at which the pass field turns to 6 (EX). While the
+pass field reads 6 the bit belongs to the batch in EX, so the host has the whole
+EX pass to read it before the next batch starts on updated weights. Bit 12 takes
+its new value at the edge at which the batch count increments, at the end of EX,
+and includes a dX word that enters the queue at that same edge. Outside EX both
+bits belong to the batch counted last. Bits 31:16 carry bits 15:0 of the batch
+count from the same copy as the flags, so a host that reads STATUS alone can tell
+which batch a flag belongs to, and a jump in the count shows a missed batch.
+
+For example, a host that polls STATUS and sees the pass field at 6 with bits
+31:16 at n reads bit 11 of batch n+1, whose EX is running, and bit 12 of batch
+n. Once bits 31:16 read n+1, both flags belong to batch n+1.
+
+The running checks clear during F1 and at a core reset. The new bits read 0
+after a core reset until they are first taken, and 0 while the core is in reset,
+like the core's other values. Revision 1 of the tile (ID bits 15:8 at ``0x01``)
+reads bits 11, 12 and 31:16 of STATUS as 0.
 
 Resets
 ------

@@ -1,7 +1,5 @@
 # Implementation facts of mlp_tile that hold for the closed tile and for its leakage ECO alike
 
-design = "design.json"
-
 [[macro]]
 name = "fakeram7_256x256"
 

@@ -1,4 +1,5 @@
 include = ["signoff/mlp_tile.limits.toml", "signoff/bumps.toml", "signoff/mlp_tile.shared.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"

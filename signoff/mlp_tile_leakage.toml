@@ -1,6 +1,7 @@
 # Leakage ECO of requirement 9: the closed tile with cells swapped in place to slower Vt flavours
 
 include = ["signoff/mlp_tile.limits.toml", "signoff/bumps.toml", "signoff/mlp_tile.shared.toml"]
+design = "design.json"
 
 [vars]
 flow_build = "build/flow"

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Four-state reset check of the RTL under Icarus; prints FOUR STATE PASS or FAIL
 #
-# Any argument is a file that replaces the RTL file of the same name. The check
+# Any argument is a file that replaces the RTL file of the same name, and FOUR_STATE_RTL names
+# another RTL folder (the revision 2 copy), with FOUR_STATE_OUT as its output folder. The check
 # was seen to fail on a copy of stream_out.sv whose output_valid flop (the flop
 # behind pin_valid) has no reset:
 #   mkdir -p build/sim/bad
@@ -13,7 +14,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/sim/four_state
+rtl=${FOUR_STATE_RTL:-rtl}
+out=${FOUR_STATE_OUT:-build/sim/four_state}
 platform=${FLOW_HOME:-}/platforms/asap7/verilog
 
 fail() {
@@ -46,7 +48,8 @@ done
 
 # RTL, with any replacement files
 sources=()
-for file in rtl/*.sv; do
+[ -d "$rtl" ] || fail "$rtl not found"
+for file in "$rtl"/*.sv; do
   for replacement in "$@"; do
     if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
       echo "four_state: $file replaced by $replacement"

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Scan shift simulation of the placed netlist under Icarus; prints SCAN SHIFT PASS or FAIL
 #
-# An argument replaces the netlist written from the placed database. The check
+# An argument replaces the netlist written from the placed database, and SCAN_SHIFT_LOG the log
+# that gives the chain lengths (an ECO's own log, where it added flops). The check
 # was seen to fail on a copy in which one flop of chain 0 is skipped:
 #   bash tests/sim/run_scan_shift.sh
 #   python3 tests/sim/skip_flop.py build/sim/scan/mlp_tile_place.v \
@@ -16,7 +17,7 @@ cd "$(dirname "$0")/../.."
 
 out=build/sim/scan
 database=build/flow/3_place.odb
-log=build/flow/logs/3_place.log
+log=${SCAN_SHIFT_LOG:-build/flow/logs/3_place.log}
 stdcell=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 platform=${FLOW_HOME:-}/platforms/asap7/verilog
 

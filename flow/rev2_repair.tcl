@@ -1,0 +1,201 @@
+# Revision 2 ECO, second step: repair on the extracted parasitics of the routed change with the
+# release's margins, new cells in filler gaps, routing of the changed nets, fill and hand-off files
+
+set rev2_dir $::env(REV2_BUILD)
+read_db $rev2_dir/rev2_route.odb
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/clock_report.tcl
+source flow/rev2_place.tcl
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/layer_adjustments.tcl
+set block [ord::get_db_block]
+set report [open $rev2_dir/rev2_repair.txt w]
+proc record {line} {
+  puts $line
+  puts $::report $line
+  flush $::report
+}
+
+proc timing_summary {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  unset_case_analysis [get_ports scan_en]
+  set shift_hold [sta::worst_slack_cmd min]
+  set_case_analysis 0 [get_ports scan_en]
+  return [format "setup %+.2f ps, hold %+.2f ps, hold with scan_en free %+.2f ps" \
+    [expr {1e12 * $setup}] [expr {1e12 * $hold}] [expr {1e12 * $shift_hold}]]
+}
+
+# Parasitics of the routed change
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $rev2_dir/rev2_route.spef
+read_parasitics $rev2_dir/rev2_route.spef
+report_stage_timing
+report_check_types -max_slew -max_capacitance -violators
+report_clock_arrivals
+record "FIGURE timing_routed [timing_summary]"
+
+# Repair
+# Existing cells are locked, so that the repair buffers and sizes only the new logic, and RVT is
+# the only flavour it may choose. Each limit is lifted only if misses remain: first the lock, then
+# LVT and SLVT.
+global_route -start_incremental
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [[$inst getMaster] getName]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match rev2_* $name] || [string match u_status_flags/* $name]
+      || [regexp {^u_cfg_regs/status_(hold|shadow)\\\[5[89]\\\]} $name]} continue
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  lappend locked $inst
+}
+proc lock {cells state} {
+  foreach inst $cells {
+    $inst setDoNotTouch $state
+  }
+}
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_L *_ASAP7_75t_SL]
+
+proc repair_round {} {
+  repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -repair_tns 100 -setup_margin 10
+  unset_case_analysis [get_ports scan_en]
+  set_input_hold_margin 15
+  repair_timing -hold -hold_margin 6
+  set_input_hold_margin 0
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+proc misses {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+  unset_case_analysis [get_ports scan_en]
+  set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+  set_case_analysis 0 [get_ports scan_en]
+  set slews [sta::max_slew_violation_count]
+  return [expr {$setup < 0.0 || $hold < 0.0 || $slews > 0}]
+}
+
+lock $locked 1
+record "FIGURE locked_cells [llength $locked]"
+repair_round
+record "FIGURE timing_after_locked_repair [timing_summary]"
+if {[misses]} {
+  lock $locked 0
+  repair_round
+  record "FIGURE timing_after_unlocked_repair [timing_summary]"
+}
+if {[misses]} {
+  set_dont_use $dont_use_cells
+  repair_round
+  record "FIGURE timing_after_all_flavours [timing_summary]"
+}
+lock $locked 0
+
+# Repair cells into filler gaps
+# New cells stand where the repair put them. Each takes the nearest run of fillers, and a resized
+# cell that has grown must still fit between its neighbours.
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $existing $name]} {
+    lappend added $inst
+  } elseif {[dict get $existing $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+}
+record "FIGURE repair_cells added [llength $added], resized [llength $resized]"
+foreach inst $added {
+  $inst setPlacementStatus NONE
+}
+gap_index
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  lassign [gap_place $inst $x $y] px py cost
+  record [format "PLACE %s %s at (%.3f, %.3f), %.2f um from the repair's place" [$inst getName] \
+    [[$inst getMaster] getName] [expr {$px / 1000.0}] [expr {$py / 1000.0}] [expr {$cost / 1000.0}]]
+}
+foreach inst $resized {
+  set box [$inst getBBox]
+  set row [dict get $::gap_rows [$box yMin]]
+  foreach item $row {
+    lassign $item start end other
+    if {$other eq $inst || $end <= [$box xMin] || $start >= [$box xMax]} continue
+    if {![gap_is_filler $other]} {
+      error "resized [$inst getName] ([[$inst getMaster] getName]) overlaps [$other getName]"
+    }
+    lappend ::gap_removed [$other getName]
+    odb::dbInst_destroy $other
+  }
+  record "RESIZE [$inst getName] [dict get $existing [$inst getName]] to [[$inst getMaster] getName]"
+}
+set removed [open $rev2_dir/rev2_repair_fillers_removed.txt w]
+puts $removed [join [lsort $::gap_removed] "\n"]
+close $removed
+record "FIGURE repair_fillers_removed [llength $::gap_removed]"
+
+# Routing of the nets that the repair changed, as in the first step
+set changed [dict create]
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed [$net getName] $net
+  }
+}
+record "FIGURE repair_nets_changed [dict size $changed]"
+set route_mode $::env(REV2_ROUTE)
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $changed [$net getName]] || $route_mode eq "full"} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+global_route -end_incremental -congestion_report_file $rev2_dir/rev2_repair_congestion.rpt
+if {[dict size $changed]} {
+  if {$route_mode eq "incremental"} {
+    foreach net [$block getNets] {
+      if {![dict exists $changed [$net getName]]} { $net clearGuides }
+    }
+  }
+  detailed_route -output_drc $rev2_dir/rev2_repair_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $rev2_dir/rev2_antennas.rpt
+
+# Fill, as in the final stage
+set fill_masters {}
+foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach flavour {L R SL} {
+    lappend fill_masters ${size}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+check_supplies
+write_db $rev2_dir/rev2.odb
+write_verilog $rev2_dir/rev2.v -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_R]
+write_def $rev2_dir/rev2.def
+
+# Timing on the extracted parasitics of the ECO database
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $rev2_dir/rev2.spef
+read_parasitics $rev2_dir/rev2.spef
+report_stage_timing
+report_check_types -max_slew -max_capacitance -violators
+report_clock_arrivals
+record "FIGURE timing_final [timing_summary]"
+close $report

@@ -1,0 +1,19 @@
+# Revision 2: the non-finite flags of STATUS as a functional ECO on the leakage ECO database
+
+include = ["signoff/mlp_tile.limits.toml", "signoff/bumps.toml", "signoff/mlp_tile.shared.toml"]
+design = "build/rev2/src/design.json"
+
+[vars]
+flow_build = "build/flow"
+leakage_build = "build/leakage"
+rev2_build = "build/rev2"
+
+# The equivalence reference is the patched copy's RTL, synthesized with the release's settings.
+[files]
+synth = "$rev2_build/1_synth.v"
+odb = "$rev2_build/rev2.odb"
+gds = "$rev2_build/rev2.gds"
+
+[frozen]
+start = "$leakage_build/leakage.odb"
+keep = ["ports", "pins", "outline", "placement"]
