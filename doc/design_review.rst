@@ -147,3 +147,92 @@ Findings
        ``DOT_UNITS``.
      - Model tests of both formulas. Every bench run checks the order for the
        built ``DOT_UNITS`` only, since the bench cannot override it.
+
+Revision 2
+----------
+
+Revision 2 (the non-finite flags in STATUS) was reviewed the same way, against
+the released interface, specification and RTL, with the flag then in bit 11
+alone and taken at the end of EX. Rows V1 to V5 are its findings, and the
+minor ones follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - The host reads BATCH_COUNT (n), a new status copy lands between its two
+       accesses, and STATUS gives batch n+1's flag. A clean batch is dropped
+       and an overflowed one applied.
+     - high
+     - STATUS bits 31:16 carry the batch count's bits 15:0 from the same copy
+       as the flags, and the host reads STATUS alone.
+     - Every bench run checks bits 31:16 and both flags of every STATUS read
+       against the model for that count and pass (``tb/status_flags.svh``),
+       with a read during EX and after every batch. The ``flags`` run.
+   * - V2
+     - Features 2^-13, weights 2^-3 and output error 2^123 give finite dW2
+       and dW1 (2^118) but dX of 2^129, which leaves as +Inf. The flag stays
+       0 and the host raises the loss scale again.
+     - high
+     - Bit 12 flags an infinity or NaN in the BF16 input error words as the
+       queue takes them, taken at the edge at which the batch count
+       increments, with the last word of that edge included.
+     - Batch 3 of the ``flags`` run is this case (bit 11 0, bit 12 1), and
+       batch 0 has the last dX word as the only non-finite value, finite in
+       FP32 (``0x7F7F8000``) and +Inf in BF16.
+   * - V3
+     - With the flag taken at the end of EX, batch n+1's F1 starts about 46
+       cycles later on weights already updated by batch n. Holding the update
+       back costs about 1,700 cycles a batch, which requirement 6 cannot give.
+     - high
+     - Bit 11 is taken when the last G1 result enters the queue, where the
+       pass field turns to EX, and belongs to the batch in EX while the field
+       reads 6.
+     - The ``flags`` run requires EX reads in which bit 11 has changed
+       before the count moves (8 seen), and batch 0 has the last G1 word as
+       its only non-finite gradient.
+   * - V4
+     - The release's timing ECO stage found that the router rerouted every
+       guide with the other wires in place, broke 10,814 nets and crashed. A
+       full reroute moves slack by several ps against +4.8 ps of setup, +5.3 ps
+       of hold and a slew 0.6 ps under its limit, and there is no free site.
+     - high
+     - The ECO stage tries the changed nets alone first, else reroutes as the
+       release's stage does and tells the chip top that every net's
+       parasitics may change. It then repairs on extracted parasitics with the
+       release's margins. New cells replace fillers.
+     - Run ``rev2-route-trial`` (the changed nets alone kept 31 violations)
+       and run ``rev2-eco`` (full reroute, repair and the figures before and
+       after). The ``slack``, ``electrical`` and ``frozen`` checks of
+       ``signoff/mlp_tile_rev2.toml``.
+   * - V5
+     - The running flag near the output queue lands on an entry's gated leaf.
+       It is clocked only when that entry is written and misses a NaN in the
+       other eleven entries, and its clear in F1 never happens.
+     - high
+     - New flops hang on leaves of the ungated ``core_clk`` tree (of
+       ``cfg_clk`` on the register side), traced back to the clock port
+       through buffers only, and are stitched between chain flops of the same
+       leaf. The new ``status_hold`` bits share the load enable of the others
+       and keep the names of the crossing entries.
+     - Run ``rev2-eco`` (the stage's leaf and chain lines), the ``crossings``,
+       ``equiv`` and ``gatesim`` checks of ``signoff/mlp_tile_rev2.toml``, and
+       the scan shift of the revision 2 netlist.
+
+Minor findings:
+
+- A register stage ahead of a check would have to carry the valid and the pass
+  qualifier, or the last word of a G pass is checked after the pass field has
+  moved on. The checks have no register stage.
+- The gradient tensors hold 8,192 FP32 values a batch, not 4,096.
+- The shared sign-off settings named the release's design file, which an
+  included file cannot override, so the ``design`` key moved into each
+  configuration.
+- The crossing entries name ``status_hold`` and ``status_shadow`` as whole
+  buses, so the new bits take those names and are covered.

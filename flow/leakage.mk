@@ -6,6 +6,9 @@ LEAKAGE_CONFIG := signoff/mlp_tile_leakage.toml
 LEAKAGE_FAULTS ?= build/leakage-fails
 export LEAKAGE_BUILD
 
+# Only leakage-fails sets the fault hook of the stage, so that no other run can take it from the shell.
+unexport LEAKAGE_FAULT
+
 LEAKAGE_OPENROAD = openroad -no_init -no_splash -threads $(LEAKAGE_THREADS) -exit
 LEAKAGE_ORFS_WORK = $(abspath $(LEAKAGE_BUILD))/orfs
 LEAKAGE_ORFS_RESULTS = $(LEAKAGE_ORFS_WORK)/results/asap7/mlp_tile/base
@@ -59,7 +62,7 @@ leakage-measure: $(LEAKAGE_BUILD)/leakage.odb
 leakage-signoff: $(LEAKAGE_BUILD)/leakage.gds
 	status=0; \
 	signoff run $(LEAKAGE_CONFIG) -D leakage_build=$(LEAKAGE_BUILD) -D flow_build=$(FLOW_BUILD) \
-	  --out build/signoff/leakage -j $(LEAKAGE_THREADS) || status=1; \
+	  --out build/signoff/leakage -j $(LEAKAGE_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	bash tests/sim/run_scan_shift.sh $(LEAKAGE_BUILD)/leakage.v || status=1; \
 	$(MAKE) leakage-measure || status=1; \
 	exit $$status

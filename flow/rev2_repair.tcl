@@ -43,36 +43,24 @@ report_clock_arrivals
 record "FIGURE timing_routed [timing_summary]"
 
 # Repair
-# Existing cells are locked, so that the repair buffers and sizes only the new logic, and RVT is
-# the only flavour it may choose. Each limit is lifted only if misses remain: first the lock, then
-# LVT and SLVT.
+# Existing cells are locked to their footprints at first, so that no cell but a new one needs a new
+# place, RVT is the only flavour offered, and no existing buffer is removed. Each limit is lifted
+# only if misses remain: first the footprints, then LVT and SLVT. A dont-touch lock on the cells was
+# tried first, and repair_design stopped on it (RSZ-3006) as soon as a net's load was locked.
 global_route -start_incremental
 set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
 }
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match rev2_* $name] || [string match u_status_flags/* $name]
-      || [regexp {^u_cfg_regs/status_(hold|shadow)\\\[5[89]\\\]} $name]} continue
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  lappend locked $inst
-}
-proc lock {cells state} {
-  foreach inst $cells {
-    $inst setDoNotTouch $state
-  }
-}
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_L *_ASAP7_75t_SL]
 
-proc repair_round {} {
-  repair_design -slew_margin 20
+proc repair_round {args} {
+  repair_design -slew_margin 20 {*}$args
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -repair_tns 100 -setup_margin 10
+  repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal {*}$args
   unset_case_analysis [get_ports scan_en]
   set_input_hold_margin 15
-  repair_timing -hold -hold_margin 6
+  repair_timing -hold -hold_margin 6 -skip_buffer_removal {*}$args
   set_input_hold_margin 0
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -87,21 +75,17 @@ proc misses {} {
   return [expr {$setup < 0.0 || $hold < 0.0 || $slews > 0}]
 }
 
-lock $locked 1
-record "FIGURE locked_cells [llength $locked]"
-repair_round
-record "FIGURE timing_after_locked_repair [timing_summary]"
+repair_round -match_cell_footprint
+record "FIGURE timing_after_footprint_repair [timing_summary]"
 if {[misses]} {
-  lock $locked 0
   repair_round
-  record "FIGURE timing_after_unlocked_repair [timing_summary]"
+  record "FIGURE timing_after_free_repair [timing_summary]"
 }
 if {[misses]} {
   set_dont_use $dont_use_cells
   repair_round
   record "FIGURE timing_after_all_flavours [timing_summary]"
 }
-lock $locked 0
 
 # Repair cells into filler gaps
 # New cells stand where the repair put them. Each takes the nearest run of fillers, and a resized

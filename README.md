@@ -110,6 +110,7 @@ HOME, for commit `93e2a28`.
 | `make signoff` | Both databases from a clean checkout: the closed tile through GDS with `signoff run signoff/mlp_tile.toml` and the project's own checks, then the leakage ECO with `signoff run signoff/mlp_tile_leakage.toml` and the same checks, then the hand-off views and their read-back |
 | `make release` | `signoff run --release` on both configurations, after `make signoff` |
 | `make leakage`, `make leakage-gds`, `make leakage-signoff` | The leakage ECO of requirement 9 on the closed database (build/leakage), its GDS, and its sign-off with the project's own checks |
+| `make leakage-fails` | The leakage ECO stage with the bands skipped and the worst setup path put on RVT (build/leakage-fails), where its final margin check must fail |
 | `make views`, `make views-check`, `make views-check-fails` | Hand-off views of the ECO database in build/views (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, stand-alone SDC), their read-back around one instance, and that read-back failing on a bad view |
 | `make prove-mutants` | Induction proof that three surviving mutants change no output, and its failure on a faulty harness |
 | `make measure` | Outline and utilization, port-register skew, insertion delay, Vt mix and TT leakage of the final layout, each against its bar (the Vt bars with `MEASURE_VT_BARS=1`, as the leakage ECO's measurement sets) |
