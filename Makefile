@@ -64,12 +64,20 @@ signoff-closed: gds
 	$(MAKE) measure MEASURE_DB=$(BUILD)/flow/final.odb || status=1; \
 	exit $$status
 
-# Release bars on every configuration, after make signoff
+# Release bars on every configuration, after make signoff, side by side
+RELEASE_THREADS ?= 4
 release:
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release -j $(THREADS) || status=1; \
-	signoff run $(LEAKAGE_CONFIG) --release --out $(BUILD)/signoff/release_leakage -j $(THREADS) || status=1; \
-	signoff run $(REV2_CONFIG) --release --out $(BUILD)/signoff/release_rev2 -j $(THREADS) || status=1; \
+	for config in $(SIGNOFF_CONFIG) $(LEAKAGE_CONFIG) $(REV2_CONFIG); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --release --out $(BUILD)/signoff/release_$$name -j $(RELEASE_THREADS) \
+	    > $(BUILD)/signoff/release_$$name.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for config in $(SIGNOFF_CONFIG) $(LEAKAGE_CONFIG) $(REV2_CONFIG); do \
+	  tail -n 3 $(BUILD)/signoff/release_$$(basename $$config .toml).log; \
+	done; \
 	exit $$status
 
 # Proof that three surviving mutants change no output, and its failure on a faulty harness

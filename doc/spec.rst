@@ -486,3 +486,79 @@ write select. The Vt mix and the leakage are measured by a script of our own
 own sign-off configuration (``signoff/mlp_tile_leakage.toml``) with the same
 limits and a frozen table that keeps ports, logic, placement, clock tree, pins
 and outline of the closed database.
+
+Revision 2
+----------
+
+Revision 2 adds the non-finite flags of STATUS (bits 11 and 12) and the batch
+count in STATUS bits 31:16, and reads ``0x02`` in the revision field of ID. The
+interface document gives the bits and when they are taken. Nothing else that a
+neighbour or the host sees changes: ports, pins, cycle counts and results are
+those of revision 1.
+
+**Logic.** A small module, ``status_flags``, watches the result bus into the
+output queue. In G2 and G1 a result is non-finite when the exponent field of
+either unit's FP32 result is all ones. In EX it is non-finite when the exponent
+field of either BF16 value that the activation stage hands to the queue is all
+ones. Each check sets a running flag, and the running flags clear while the pass
+field reads F1 and at a core reset. The gradient flag takes the running flag, or
+the check of the result in flight, at the edge at which the sequencer ends G1
+(``x_restart``). The error flag does the same at the edge at which the batch count
+increments (the sequencer's ``batch_end``). Both flags ride the status copy as
+two more bits of ``status_hold`` and ``status_shadow``, loaded with the same
+enables as the other bits, and the batch count bits come from the same shadow
+register as BATCH_COUNT. There is no register stage in front of the checks, so
+the last word of a tensor is seen at the edge that ends it.
+
+**ECO.** Revision 2 is built as a functional ECO on the leakage ECO database,
+which the chip top had already taken, so that everything signed off in release
+1.0 stays in place. The release's RTL, model, bench and scripts are not edited.
+The RTL, model, bench and case changes are patches in ``eco/``, which
+``make rev2-src`` applies to a copy in ``build/rev2/src``. The copy is synthesized
+with the release's settings (``make rev2-synth``) as the reference for the
+equivalence check, and the bench, coverage and mutants run on it through
+``signoff/mlp_tile_rev2.toml``.
+
+No tool computes the netlist change, so we write it. ``flow/rev2_logic.v``
+holds the new logic in terms of the nets that the database has (its flops have
+only inverted outputs), with the eight flops instantiated as RVT scan flops that
+carry the names synthesis gives the new registers. Yosys maps it onto RVT cells
+at SS (``flow/rev2_map.tcl``), which gives 91 cells. The two checks use the
+accumulators' result flops directly: in EX a BF16 infinity is either an FP32
+one or the carry out of exponent 254 with the upper eight mantissa bits set,
+since the activation stage only rounds there. The equivalence check proves the
+mapped logic equal to the synthesized revision 2 RTL.
+
+The ECO stage (``make rev2``) then works on the leakage database in two steps.
+
+1. ``flow/rev2_edit.tcl`` finds every tapped net by query: the result and
+   ``result_valid`` flops of the dot-product units, the pass flops, the
+   ``x_restart`` net, the data input and output of the batch counter's bit 0,
+   the core reset, the load enables of ``status_hold[57]`` and
+   ``status_shadow[57]`` (checked to be the multiplexers that synthesis made),
+   the register port's buffered inputs and the shadow flops of the batch count.
+   The old data input of each changed ``cfg_rdata`` bit becomes an input of the
+   new logic. Each new cell takes the nearest run of abutting filler or decap
+   cells, near the middle of the cells that it connects to, and no other cell
+   moves (``flow/rev2_place.tcl``). Each new flop hangs on the nearest leaf of
+   the ungated tree of its clock, found by tracing the leaf back to the clock
+   port through buffers only, and goes into its scan chain just ahead of a
+   chain flop on the same leaf. The stage then routes.
+2. ``flow/rev2_repair.tcl`` extracts the routed tile and repairs it with the
+   release's margins: 20% of the slew limit, 10 ps of setup and 6 ps of hold
+   with ``scan_en`` free. Every existing cell is locked and only RVT is offered
+   at first. The lock, and then the other flavours, are lifted only where
+   misses remain. Repair cells take filler runs as the new logic did, the
+   changed nets are routed again, and the gaps are filled.
+
+**Routing.** We first routed only the changed nets, with every other wire kept
+and its guides taken away, in a trial on the routed tile with the same cells
+placed. The router brought the violations down from 972 to 31 in six
+iterations and then kept 31 through iteration 10, at about 8 minutes for each
+of the first two iterations, since it reads the whole tile's wires in every
+iteration. The new nets could not be completed around the kept wires, so the
+stage routes as the release's timing ECO stage does: every signal net loses its
+wires and is routed again from its guides, which the global router keeps for
+the unchanged nets and makes new for the changed ones. The chip top must
+therefore take the parasitics of every net from the revision 2 views.
+``REV2_ROUTE=incremental`` keeps the first mode for a later try.

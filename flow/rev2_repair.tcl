@@ -104,26 +104,47 @@ record "FIGURE repair_cells added [llength $added], resized [llength $resized]"
 foreach inst $added {
   $inst setPlacementStatus NONE
 }
+
+# A resized cell that has grown takes the fillers beside it. Where it would overlap another cell,
+# the resize is undone, since that cell may not move.
 gap_index
+set undone 0
+foreach inst $resized {
+  set box [$inst getBBox]
+  set overlapped {}
+  set blocked ""
+  foreach item [dict get $::gap_rows [$box yMin]] {
+    lassign $item start end other
+    if {$other eq $inst || $end <= [$box xMin] || $start >= [$box xMax]} continue
+    if {[gap_is_filler $other]} {
+      lappend overlapped $other
+    } else {
+      set blocked $other
+    }
+  }
+  set from [dict get $existing [$inst getName]]
+  if {$blocked ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $from]
+    record "RESIZE undone [$inst getName] $from, which would overlap [$blocked getName]"
+    incr undone
+    continue
+  }
+  foreach filler $overlapped {
+    lappend ::gap_removed [$filler getName]
+    odb::dbInst_destroy $filler
+  }
+  record "RESIZE [$inst getName] $from to [[$inst getMaster] getName]"
+}
+record "FIGURE resizes_undone $undone"
+
+set removed_so_far $::gap_removed
+gap_index
+set ::gap_removed $removed_so_far
 foreach inst $added {
   lassign [$inst getLocation] x y
   lassign [gap_place $inst $x $y] px py cost
   record [format "PLACE %s %s at (%.3f, %.3f), %.2f um from the repair's place" [$inst getName] \
     [[$inst getMaster] getName] [expr {$px / 1000.0}] [expr {$py / 1000.0}] [expr {$cost / 1000.0}]]
-}
-foreach inst $resized {
-  set box [$inst getBBox]
-  set row [dict get $::gap_rows [$box yMin]]
-  foreach item $row {
-    lassign $item start end other
-    if {$other eq $inst || $end <= [$box xMin] || $start >= [$box xMax]} continue
-    if {![gap_is_filler $other]} {
-      error "resized [$inst getName] ([[$inst getMaster] getName]) overlaps [$other getName]"
-    }
-    lappend ::gap_removed [$other getName]
-    odb::dbInst_destroy $other
-  }
-  record "RESIZE [$inst getName] [dict get $existing [$inst getName]] to [[$inst getMaster] getName]"
 }
 set removed [open $rev2_dir/rev2_repair_fillers_removed.txt w]
 puts $removed [join [lsort $::gap_removed] "\n"]
