@@ -44,7 +44,7 @@ $(REV2_BUILD)/1_synth.v: $(REV2_SRC)/design.json flow/config.mk constraints/func
 # ECO stage
 # The new logic is mapped onto RVT cells first, then added to the leakage database, placed in
 # filler gaps and routed, and the tile is repaired, filled and written out.
-REV2_ROUTE ?= full
+REV2_ROUTE ?= incremental
 REV2_ENV = REV2_BUILD=$(REV2_BUILD) REV2_ROUTE=$(REV2_ROUTE) REV2_MAP_OUT=$(REV2_BUILD)/map \
   LEAKAGE_BUILD=$(LEAKAGE_BUILD) FLOW_BUILD=$(FLOW_BUILD)
 
@@ -60,14 +60,14 @@ $(REV2_BUILD)/map/rev2_logic.json: flow/rev2_logic.v flow/rev2_map.tcl
 	test -f $@
 
 $(REV2_BUILD)/rev2_route.odb: $(LEAKAGE_BUILD)/leakage.odb $(REV2_BUILD)/map/rev2_logic.json flow/rev2_edit.tcl \
-    flow/rev2_place.tcl flow/layer_adjustments.tcl $(FLOW_COMMON)
+    flow/rev2_place.tcl flow/rev2_route.tcl flow/layer_adjustments.tcl $(FLOW_COMMON)
 	mkdir -p $(REV2_BUILD)/logs
 	rm -f $@
 	set -o pipefail; $(REV2_ENV) /usr/bin/time -f 'rev2 edit and route: %e s' $(REV2_OPENROAD) flow/rev2_edit.tcl 2>&1 \
 	  | tee $(REV2_BUILD)/logs/rev2_edit.log
 	test -f $@
 
-$(REV2_BUILD)/rev2.odb: $(REV2_BUILD)/rev2_route.odb flow/rev2_repair.tcl flow/rev2_place.tcl flow/clock_report.tcl \
+$(REV2_BUILD)/rev2.odb: $(REV2_BUILD)/rev2_route.odb flow/rev2_repair.tcl flow/rev2_place.tcl flow/rev2_route.tcl flow/clock_report.tcl \
     flow/layer_adjustments.tcl $(FLOW_COMMON)
 	rm -f $@
 	set -o pipefail; $(REV2_ENV) /usr/bin/time -f 'rev2 repair: %e s' $(REV2_OPENROAD) flow/rev2_repair.tcl 2>&1 \

@@ -7,6 +7,7 @@ set rev2_dir $::env(REV2_BUILD)
 read_db $::env(LEAKAGE_BUILD)/leakage.odb
 source flow/setup.tcl
 source flow/rev2_place.tcl
+source flow/rev2_route.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -365,47 +366,22 @@ close $removed
 check_placement -verbose
 write_db $rev2_dir/rev2_edit.odb
 
-# Routing of the changed nets
-# Every change touches a new cell, so the changed nets are those of the new cells. They lose their
-# old wires and get new guides. In the incremental mode every other net keeps its wires and loses
-# its guides, so that the detailed router has only the changed nets to route. In the full mode, as
-# in the release's timing ECO stage, every signal net is routed again from its guides.
-set changed [dict create]
+# Routing
+# Every change touches a new cell, so the changed nets are those of the new cells. The unchanged nets
+# must have guides, which the router takes where it reroutes them.
+set new_nets [dict create]
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set changed [$net getName] $net
+    if {[$iterm getNet] ne "NULL"} { dict set new_nets [[$iterm getNet] getName] 1 }
   }
 }
-record "FIGURE nets_changed [dict size $changed]"
-set names [open $rev2_dir/rev2_nets_changed.txt w]
-puts $names [join [lsort [dict keys $changed]] "\n"]
-close $names
-
-set route_mode $::env(REV2_ROUTE)
 set unguided 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} continue
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $new_nets [$net getName]]} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} { incr unguided }
 }
-if {$unguided} { error "$unguided unchanged nets have no guides to route from" }
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[dict exists $changed [$net getName]] || $route_mode eq "full"} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-global_route -end_incremental -congestion_report_file $rev2_dir/rev2_congestion.rpt
-if {$route_mode eq "incremental"} {
-  foreach net [$block getNets] {
-    if {![dict exists $changed [$net getName]]} { $net clearGuides }
-  }
-} elseif {$route_mode ne "full"} {
-  error "REV2_ROUTE is '$route_mode', not incremental or full"
-}
-detailed_route -output_drc $rev2_dir/rev2_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {$unguided} { error "$unguided nets have no guides to route from" }
+route_changes $new_cells $::env(REV2_ROUTE) 5000 rev2_edit
 check_antennas -report_file $rev2_dir/rev2_route_antennas.rpt
 write_db $rev2_dir/rev2_route.odb
 close $report

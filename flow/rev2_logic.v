@@ -35,23 +35,20 @@ module rev2_logic (
 );
 
   // Exponent fields of all ones, in FP32 and after rounding to BF16
-  // In EX the activation stage only rounds, so a BF16 infinity is either an FP32 one or the carry
-  // out of exponent 254 with the upper eight mantissa bits set.
-  logic [31:0] result;
-  logic [1:0]  gradient_special;
-  logic [1:0]  error_special;
+  logic [1:0] gradient_special;
+  logic [1:0] error_special;
 
-  assign result = ~{unit1_result_n, unit0_result_n};
+  rev2_unit_check u_unit0_check (
+    .result_n         (unit0_result_n),
+    .gradient_special (gradient_special[0]),
+    .error_special    (error_special[0])
+  );
 
-  for (genvar u = 0; u < 2; u++) begin : g_unit
-    logic exponent_high;
-    logic mantissa_high;
-
-    assign exponent_high = &result[16*u+9 +: 7];
-    assign mantissa_high = &result[16*u +: 8];
-    assign gradient_special[u] = exponent_high & result[16*u+8];
-    assign error_special[u] = exponent_high & (result[16*u+8] | mantissa_high);
-  end
+  rev2_unit_check u_unit1_check (
+    .result_n         (unit1_result_n),
+    .gradient_special (gradient_special[1]),
+    .error_special    (error_special[1])
+  );
 
   logic [2:0] pass;
   logic       result_valid;
@@ -112,5 +109,28 @@ module rev2_logic (
   assign rdata_d[2] = rdata_next[2] | (status_read & state[6]);
   assign rdata_d[3] = rdata_next[3] | (status_read & state[7]);
   assign rdata_d[19:4] = rdata_next[19:4] | ({16{status_read}} & ~count_shadow_n);
+
+endmodule
+
+// Checks of one unit's result, bits 30 to 15. The module is mapped on its own, so that no gate takes
+// bits of both units and every tap stays next to its unit's accumulator.
+// In EX the activation stage only rounds, so a BF16 infinity is either an FP32 one or the carry out
+// of exponent 254 with the upper eight mantissa bits set.
+(* keep_hierarchy *)
+module rev2_unit_check (
+  input  logic [15:0] result_n,
+  output logic        gradient_special,
+  output logic        error_special
+);
+
+  logic [15:0] result;
+  logic        exponent_high;
+  logic        mantissa_high;
+
+  assign result = ~result_n;
+  assign exponent_high = &result[15:9];
+  assign mantissa_high = &result[7:0];
+  assign gradient_special = exponent_high & result[8];
+  assign error_special = exponent_high & (result[8] | mantissa_high);
 
 endmodule

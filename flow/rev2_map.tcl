@@ -29,6 +29,10 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7*} {
   lappend abc_args -dont_use $pattern
 }
 abc {*}$abc_args
+
+# Each unit's checks were mapped on their own, and only then does the hierarchy go
+setattr -mod -unset keep_hierarchy rev2_unit_check
+flatten
 opt_clean -purge
 stat {*}[concat {*}[lmap lib $libs { list -liberty $lib }]]
 check -assert

@@ -7,6 +7,7 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/clock_report.tcl
 source flow/rev2_place.tcl
+source flow/rev2_route.tcl
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -152,31 +153,10 @@ close $removed
 record "FIGURE repair_fillers_removed [llength $::gap_removed]"
 
 # Routing of the nets that the repair changed, as in the first step
-set changed [dict create]
-foreach inst [concat $added $resized] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set changed [$net getName] $net
-  }
-}
-record "FIGURE repair_nets_changed [dict size $changed]"
-set route_mode $::env(REV2_ROUTE)
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[dict exists $changed [$net getName]] || $route_mode eq "full"} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-global_route -end_incremental -congestion_report_file $rev2_dir/rev2_repair_congestion.rpt
-if {[dict size $changed]} {
-  if {$route_mode eq "incremental"} {
-    foreach net [$block getNets] {
-      if {![dict exists $changed [$net getName]]} { $net clearGuides }
-    }
-  }
-  detailed_route -output_drc $rev2_dir/rev2_repair_drc.rpt -droute_end_iter 64 -verbose 1
+if {[llength $added] + [llength $resized] - $undone} {
+  route_changes [concat $added $resized] $::env(REV2_ROUTE) 5000 rev2_repair
+} else {
+  global_route -end_incremental
 }
 check_antennas -report_file $rev2_dir/rev2_antennas.rpt
 

@@ -1,0 +1,89 @@
+# Routing of an ECO's changed nets, for both steps of the revision 2 stage
+#
+# In the incremental mode the changed nets and the signal nets of every cell near a changed cell lose
+# their wires, and every other net keeps its wires and loses its guides, so that the detailed router
+# works only around the change. Routing the changed nets alone left 31 violations that the router
+# could not clear around the kept wires of their neighbours. In the full mode, as in the release's
+# timing ECO stage, every signal net is routed again from its guides. Either way the incremental
+# global route, started by the caller before its edits, gives the changed nets their guides.
+
+proc route_changes {cells mode window prefix} {
+  set block [ord::get_db_block]
+  if {$mode ni {incremental full}} {
+    error "REV2_ROUTE is '$mode', not incremental or full"
+  }
+
+  set changed [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set changed [$net getName] $net
+    }
+  }
+
+  # Neighbours: cells whose box comes within the window of a changed cell, found through 10 um buckets
+  set rerouted $changed
+  if {$mode eq "incremental"} {
+    set bucket 10000
+    set boxes [dict create]
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - $window}]
+      set y0 [expr {[$box yMin] - $window}]
+      set x1 [expr {[$box xMax] + $window}]
+      set y1 [expr {[$box yMax] + $window}]
+      for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+        for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+          dict lappend boxes "$i,$j" [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+    set neighbours 0
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set key "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]"
+      if {![dict exists $boxes $key]} continue
+      set near 0
+      foreach area [dict get $boxes $key] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} continue
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set rerouted [$net getName] $net
+      }
+    }
+    record "FIGURE ${prefix}_neighbour_cells $neighbours within [expr {$window / 1000.0}] um"
+  }
+  record "FIGURE ${prefix}_nets_changed [dict size $changed], rerouted [expr {$mode eq "full" ? "all" : [dict size $rerouted]}]"
+  set names [open $::rev2_dir/${prefix}_nets_changed.txt w]
+  puts $names [join [lsort [dict keys $changed]] "\n"]
+  close $names
+
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {$mode eq "full" || [dict exists $rerouted [$net getName]]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::rev2_dir/${prefix}_congestion.rpt
+  if {$mode eq "incremental"} {
+    foreach net [$block getNets] {
+      if {![dict exists $rerouted [$net getName]]} { $net clearGuides }
+    }
+  }
+  detailed_route -output_drc $::rev2_dir/${prefix}_drc.rpt -droute_end_iter 64 -verbose 1
+  set report [open $::rev2_dir/${prefix}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  record "FIGURE ${prefix}_route_violations $violations"
+}
