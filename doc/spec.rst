@@ -523,7 +523,8 @@ No tool computes the netlist change, so we write it. ``flow/rev2_logic.v``
 holds the new logic in terms of the nets that the database has (its flops have
 only inverted outputs), with the eight flops instantiated as RVT scan flops that
 carry the names synthesis gives the new registers. Yosys maps it onto RVT cells
-at SS (``flow/rev2_map.tcl``), which gives 91 cells. The two checks use the
+at SS (``flow/rev2_map.tcl``), each unit's checks on their own so that no gate
+joins bits of both units, which gives 99 cells. The two checks use the
 accumulators' result flops directly: in EX a BF16 infinity is either an FP32
 one or the carry out of exponent 254 with the upper eight mantissa bits set,
 since the activation stage only rounds there. The equivalence check proves the
@@ -553,12 +554,15 @@ The ECO stage (``make rev2``) then works on the leakage database in two steps.
 
 **Routing.** We first routed only the changed nets, with every other wire kept
 and its guides taken away, in a trial on the routed tile with the same cells
-placed. The router brought the violations down from 972 to 31 in six
-iterations and then kept 31 through iteration 10, at about 8 minutes for each
-of the first two iterations, since it reads the whole tile's wires in every
-iteration. The new nets could not be completed around the kept wires, so the
-stage routes as the release's timing ECO stage does: every signal net loses its
-wires and is routed again from its guides, which the global router keeps for
-the unchanged nets and makes new for the changed ones. The chip top must
-therefore take the parasitics of every net from the revision 2 views.
-``REV2_ROUTE=incremental`` keeps the first mode for a later try.
+placed (run ``rev2-route-trial``). The router brought the violations down from
+972 to 31 in six iterations and then kept 31 through iteration 10, because it
+could not move the kept wires of the new cells' neighbours. A full reroute, as
+the release's timing ECO stage does it, routed clean but moved every net's
+parasitics: on the leakage database it left 449 endpoints under the 10 ps setup
+margin and 257 nets over the slew margin, many of them paths that the leakage
+ECO had brought down to its margins (run ``rev2-eco``). The stage therefore
+routes the changed nets together with the signal nets of every cell within 5 um
+of a changed cell, each from its own guides, and keeps every other wire
+(``REV2_ROUTE=incremental``, ``flow/rev2_route.tcl``). ``REV2_ROUTE=full`` gives
+the full reroute. The chip top must take the parasitics of the rerouted nets
+from the revision 2 views. The frozen check counts them.

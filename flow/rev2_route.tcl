@@ -76,12 +76,61 @@ proc route_changes {cells mode window prefix} {
     }
   }
   global_route -end_incremental -congestion_report_file $::rev2_dir/${prefix}_congestion.rpt
+
+  # The kept nets' guides are saved, so that a net can be given back to the router later
+  set saved [dict create]
   if {$mode eq "incremental"} {
     foreach net [$block getNets] {
-      if {![dict exists $rerouted [$net getName]]} { $net clearGuides }
+      if {[dict exists $rerouted [$net getName]]} continue
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+      }
+      dict set saved [$net getName] $guides
+      $net clearGuides
     }
   }
-  detailed_route -output_drc $::rev2_dir/${prefix}_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # A kept wire can leave a rerouted pin without an access point (DRT-1231). The router then stops,
+  # and the nets of every cell within 3 um of that pin's cell are given back to it, with their old
+  # guides and without their wires, before it starts again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::rev2_dir/${prefix}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    if {$mode ne "incremental" || $attempt >= 4
+        || ![regexp {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $text -> name]} {
+      error $message
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "DRT-1231 names $name, which is not found: $message" }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - 3000}]
+    set y0 [expr {[$box yMin] - 3000}]
+    set x1 [expr {[$box xMax] + 3000}]
+    set y1 [expr {[$box yMax] + 3000}]
+    set added 0
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $saved [$net getName]]} continue
+        foreach guide [dict get $saved [$net getName]] {
+          lassign $guide layer via_layer guide_box congested
+          odb::dbGuide_create $net $layer $via_layer $guide_box $congested
+        }
+        dict unset saved [$net getName]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        dict set rerouted [$net getName] $net
+        incr added
+      }
+    }
+    record "ROUTE attempt $attempt stopped at $name (DRT-1231), $added nets near it given back to the router"
+  }
+  record "FIGURE ${prefix}_route_attempts $attempt, rerouted [expr {$mode eq "full" ? "all" : [dict size $rerouted]}] nets"
   set report [open $::rev2_dir/${prefix}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $report]]
   close $report

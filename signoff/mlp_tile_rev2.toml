@@ -17,3 +17,21 @@ gds = "$rev2_build/rev2.gds"
 [frozen]
 start = "$leakage_build/leakage.odb"
 keep = ["ports", "pins", "outline", "placement"]
+
+# The new cells replace filler and decap cells, which the frozen check does not count as cells, so
+# none of them is listed under except: an entry that matches no change fails the check. The stage
+# lists the fillers it removed in build/rev2/rev2_fillers_removed.txt and
+# rev2_repair_fillers_removed.txt.
+
+# Bounds derived from the change in the specification (Revision 2, Frozen table)
+[[goal]]
+figure = "cells_added"
+max = 301
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -107,11 +107,14 @@ HOME, for commit `93e2a28`.
 | `make test-unit` | Unit benches of the dot-product unit and the leaf modules |
 | `make bench` | The top-level bench through the sign-off command |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | The flow, one database a stage in build/flow; `eco` repairs timing and slew on the extracted parasitics of the routed tile and routes it again |
-| `make signoff` | Both databases from a clean checkout: the closed tile through GDS with `signoff run signoff/mlp_tile.toml` and the project's own checks, then the leakage ECO with `signoff run signoff/mlp_tile_leakage.toml` and the same checks, then the hand-off views and their read-back |
-| `make release` | `signoff run --release` on both configurations, after `make signoff` |
+| `make signoff` | Every database from a clean checkout: the closed tile through GDS with `signoff run signoff/mlp_tile.toml` and the project's own checks, the leakage ECO with `signoff/mlp_tile_leakage.toml` and revision 2 with `signoff/mlp_tile_rev2.toml`, each with the same checks and side by side, then the hand-off views of revision 2 and their read-back. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make release` | `signoff run --release` on the three configurations, side by side, after `make signoff` |
 | `make leakage`, `make leakage-gds`, `make leakage-signoff` | The leakage ECO of requirement 9 on the closed database (build/leakage), its GDS, and its sign-off with the project's own checks |
 | `make leakage-fails` | The leakage ECO stage with the bands skipped and the worst setup path put on RVT (build/leakage-fails), where its final margin check must fail |
-| `make views`, `make views-check`, `make views-check-fails` | Hand-off views of the ECO database in build/views (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, stand-alone SDC), their read-back around one instance, and that read-back failing on a bad view |
+| `make rev2-src`, `make rev2-synth` | The patched copy of revision 2 in build/rev2/src (the release's RTL, model, bench and cases with the patches of eco/) and its synthesis with the release's settings |
+| `make rev2-route`, `make rev2`, `make rev2-gds` | The revision 2 ECO on the leakage database (build/rev2): the new logic placed in filler gaps, on ungated clock leaves and in the scan chains, and routed; then repair with the release's margins, fill and the hand-off files; then its GDS |
+| `make rev2-function`, `make rev2-signoff`, `make rev2-measure` | Lock, design, bench and mutants of the patched copy; the sign-off of the revision 2 database with the four-state run of the patched RTL, the scan shift of its netlist and `make measure` with the Vt bars |
+| `make views`, `make views-check`, `make views-check-fails` | Hand-off views of the revision 2 database in build/views (`VIEWS_DB=build/leakage/leakage.odb` gives the leakage ECO's): GDS, abstract LEF, late and early Liberty and SPEF at SS, TT and FF, netlist, and a stand-alone SDC for each mode; their read-back against flat timing; and that read-back failing on bad views |
 | `make prove-mutants` | Induction proof that three surviving mutants change no output, and its failure on a faulty harness |
 | `make measure` | Outline and utilization, port-register skew, insertion delay, Vt mix and TT leakage of the final layout, each against its bar (the Vt bars with `MEASURE_VT_BARS=1`, as the leakage ECO's measurement sets) |
 | `make measure-fails` | The same measurements on a faulty copy of the clock tree database, where every bar must fail |
@@ -136,6 +139,7 @@ where they are missing.
 | model/ | Bit-exact reference model and the case generator |
 | tests/ | Generated cases, the model's tests and the unit benches |
 | constraints/ | SDC for the functional and scan shift modes |
+| eco/ | Patches of revision 2 to the release's RTL, model, bench and cases, which make applies to a copy |
 | flow/ | ORFS synthesis settings and the project's own Tcl stages |
 | signoff/ | Sign-off configuration and the specification's locked limits |
 | doc/ | Specification, interface, design review and integration notes for the chip top |
