@@ -1,16 +1,26 @@
 # Routing of an ECO's changed nets, for both steps of the revision 2 stage
 #
-# In the incremental mode the changed nets and the signal nets of every cell near a changed cell lose
-# their wires, and every other net keeps its wires and loses its guides, so that the detailed router
-# works only around the change. Routing the changed nets alone left 31 violations that the router
-# could not clear around the kept wires of their neighbours. In the full mode, as in the release's
-# timing ECO stage, every signal net is routed again from its guides. Either way the incremental
-# global route, started by the caller before its edits, gives the changed nets their guides.
+# In the signals mode every signal net loses its wires and is routed again from its guides, as in
+# the release's timing ECO stage, but the clock nets that the change does not touch keep their wires,
+# so that the clock arrivals and the port budgets that count from them stay as they were. The full
+# mode reroutes the clock nets too, as that stage does. The incremental mode reroutes only the
+# changed nets and the signal nets of the cells within the window of a change, and keeps every other
+# wire. Either way the incremental global route, started by the caller before its edits, gives the
+# changed nets their guides, and a kept net loses its guides, so that the detailed router leaves it.
+
+# A clock net feeds or drives a clock pin: those of the flops, clock gates and SRAMs
+proc is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK GCLK clk}} { return 1 }
+  }
+  return 0
+}
 
 proc route_changes {cells mode window prefix} {
   set block [ord::get_db_block]
-  if {$mode ni {incremental full}} {
-    error "REV2_ROUTE is '$mode', not incremental or full"
+  if {$mode ni {incremental signals full}} {
+    error "REV2_ROUTE is '$mode', not incremental, signals or full"
   }
 
   set changed [dict create]
@@ -24,7 +34,13 @@ proc route_changes {cells mode window prefix} {
 
   # Neighbours: cells whose box comes within the window of a changed cell, found through 10 um buckets
   set rerouted $changed
-  if {$mode eq "incremental"} {
+  if {$mode in {signals full}} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {$mode eq "signals" && [is_clock_net $net]} continue
+      dict set rerouted [$net getName] $net
+    }
+  } else {
     set bucket 10000
     set boxes [dict create]
     foreach inst $cells {
@@ -63,14 +79,14 @@ proc route_changes {cells mode window prefix} {
     }
     record "FIGURE ${prefix}_neighbour_cells $neighbours within [expr {$window / 1000.0}] um"
   }
-  record "FIGURE ${prefix}_nets_changed [dict size $changed], rerouted [expr {$mode eq "full" ? "all" : [dict size $rerouted]}]"
+  record "FIGURE ${prefix}_nets_changed [dict size $changed], rerouted [dict size $rerouted]"
   set names [open $::rev2_dir/${prefix}_nets_changed.txt w]
   puts $names [join [lsort [dict keys $changed]] "\n"]
   close $names
 
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {$mode eq "full" || [dict exists $rerouted [$net getName]]} {
+    if {[dict exists $rerouted [$net getName]]} {
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
@@ -79,7 +95,7 @@ proc route_changes {cells mode window prefix} {
 
   # The kept nets' guides are saved, so that a net can be given back to the router later
   set saved [dict create]
-  if {$mode eq "incremental"} {
+  if {$mode ne "full"} {
     foreach net [$block getNets] {
       if {[dict exists $rerouted [$net getName]]} continue
       set guides {}
@@ -99,7 +115,7 @@ proc route_changes {cells mode window prefix} {
     set failed [catch {detailed_route -output_drc $::rev2_dir/${prefix}_drc.rpt -droute_end_iter 64 -verbose 1} message]
     set text [utl::teeStringEnd]
     if {!$failed} break
-    if {$mode ne "incremental" || $attempt >= 4
+    if {$mode eq "full" || $attempt >= 4
         || ![regexp {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $text -> name]} {
       error $message
     }
@@ -130,7 +146,7 @@ proc route_changes {cells mode window prefix} {
     }
     record "ROUTE attempt $attempt stopped at $name (DRT-1231), $added nets near it given back to the router"
   }
-  record "FIGURE ${prefix}_route_attempts $attempt, rerouted [expr {$mode eq "full" ? "all" : [dict size $rerouted]}] nets"
+  record "FIGURE ${prefix}_route_attempts $attempt, rerouted [dict size $rerouted] nets"
   set report [open $::rev2_dir/${prefix}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $report]]
   close $report

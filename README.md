@@ -94,11 +94,14 @@ The test command is `make ci`, which `.ci/run` calls. It regenerates and compare
 the model's cases, runs the model's tests and the unit benches, proves three
 surviving mutants equivalent (and shows the proof failing on a faulty harness),
 runs the four-state reset simulation, `signoff run signoff/mlp_tile.toml --only
-lock,design,bench,coverage,mutants`, takes the flow through placement, holds the placed
-design to the floorplan targets (and shows that check failing on a bad database),
-runs `signoff --early` on the placed database and shifts a pattern through every
-scan chain of the placed netlist. It took 14 minutes on 8 threads, with an empty
-HOME, for commit `93e2a28`.
+lock,design,bench,coverage,mutants`, lays the patched copy of revision 2 and runs
+`signoff run signoff/mlp_tile_rev2.toml --only lock,design,bench,mutants` on it,
+takes the flow through placement, holds the placed design to the floorplan
+targets (and shows that check failing on a bad database), runs `signoff --early`
+on the placed database and shifts a pattern through every scan chain of the
+placed netlist. It took 24 minutes on 8 threads, with an empty HOME, for commit
+`e77b794`, while an ECO stage ran on the same machine (the revision 2 run takes
+about 5 of them).
 
 | Target | What it does |
 |---|---|
