@@ -5,7 +5,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/mlp_tile.toml
 THREADS ?= 8
 
-.PHONY: all cases check-cases test-model test-unit prove-mutants bench mutants function early ci signoff signoff-closed release clean
+.PHONY: all cases check-cases test-model test-unit prove-mutants bench mutants function early ci signoff signoff-closed signoff-views release clean
 
 all: place
 
@@ -43,18 +43,18 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
 # Full sign-off from a clean checkout: the closed tile through GDS with the sign-off command and the
-# project's own checks on its layout, the leakage ECO and revision 2 on it with the same checks, side
-# by side, and then the hand-off views of revision 2 with their read-back. Every step runs even when
-# an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record renews the figures
-# in runs/signoff.csv.
+# project's own checks on its layout, the leakage ECO and revision 2 on it with the same checks, and
+# the hand-off views of revision 2 with their read-back, side by side. Every step runs even when
+# another fails, and the target fails if any did. SIGNOFF_FLAGS=--record renews the figures in
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 
 signoff:
-	status=0; \
-	$(MAKE) -k -j 3 signoff-closed leakage-signoff rev2-signoff || status=1; \
-	$(MAKE) views views-check || status=1; \
-	exit $$status
+	$(MAKE) -k -j 4 signoff-closed leakage-signoff rev2-signoff signoff-views
+
+signoff-views: $(REV2_BUILD)/rev2.gds
+	$(MAKE) views views-check
 
 signoff-closed: gds
 	status=0; \

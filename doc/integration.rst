@@ -335,58 +335,164 @@ other way must run the tile's drop analysis again with its own feed points.
 Hand-off views
 --------------
 
-``make views`` writes the views of the leakage ECO database into build/views,
-and they are not committed. ``make views-check`` reads them back: the abstract
-and the Liberty of each corner load in OpenROAD around one instance in a small
-top, and the Liberty's setup, hold and clock-to-output at named ports of every
-link agree with flat timing of the tile's netlist on its own SPEF within 5 ps.
-Setup and hold agree exactly, and clock-to-output comes out 0.6 to 2.9 ps early
-because the Liberty's output tables leave out the tile's own port wire.
+``make views`` writes the hand-off views into build/views, and they are not
+committed. They come from the revision 2 database (build/rev2/rev2.odb, with
+rev2.gds and rev2.spef beside it). ``make views
+VIEWS_DB=build/leakage/leakage.odb`` writes the same views of the leakage ECO
+database. ``make views-check`` reads them back, and ``make views-check-fails``
+shows that read-back failing on bad views.
 
-================== ================================== ==================================================
-View               Contents                           Leaves out
-================== ================================== ==================================================
-GDS                The tile's layout, filler and      The SRAM layouts, because the kit's SRAM models
-                   decap cells                        have none, only a LEF. They are black boxes, as
-                                                      in the tile's own DRC and LVS
-Abstract LEF       Outline, signal pins, M9 supply    Inner wiring and the M8 straps, which are no
-                   pins and obstructions              pins. The kit has no antenna rules, so there is
-                                                      no antenna data
-Liberty            Port timing from the clock pins    Paths inside the tile, so the top's slack says
-                   at SS, TT and FF, one file a       nothing about them, and the power, which is
-                   corner                             given above
-Netlist            The final netlist, SRAMs as        Filler, decap and tap cells and the supply
-                   instances                          connections
-SPEF               Extracted parasitics at SS, TT     Any difference in the wires between corners,
-                   and FF, one file a corner          since ASAP7 has one set of RC rules
-SDC                Functional constraints, standing   The shift and capture modes; ``scan_en`` and
-                   alone, with every number resolved  ``scan_mode`` have no arcs
-================== ================================== ==================================================
+================== ==================================== ================================================
+View               Contents                             Leaves out
+================== ==================================== ================================================
+GDS                The tile's layout, filler and decap  The SRAM layouts, because the kit's SRAM models
+                   cells (mlp_tile.gds)                 have none, only a LEF. They are black boxes, as
+                                                        in the tile's own DRC and LVS
+Abstract LEF       Outline, signal pins, M9 supply      Inner wiring and the M8 straps, which are no
+                   pins and obstructions (mlp_tile.lef) pins. The kit has no antenna rules, so there is
+                                                        no antenna data
+Liberty, late      Setup and hold of every input,       Paths inside the tile, so the top's slack says
+                   latest clock-to-output of every      nothing about them, and the power, which is
+                   output and the clock tree paths,     given above
+                   with the derates, at SS, TT and FF
+                   (mlp_tile_ss_late.lib and so on)
+Liberty, early     The same arcs with the earliest      As the late view
+                   clock-to-output
+                   (mlp_tile_ss_early.lib and so on)
+Netlist            The final netlist, SRAMs as          Filler, decap and tap cells and the supply
+                   instances (mlp_tile.v)               connections
+SPEF               Extracted parasitics, one file a     Any difference in the wires between corners,
+                   corner (mlp_tile_ss.spef and so on)  since ASAP7 has one set of RC rules
+SDC                The functional and the scan shift    Driving cells, which the top gives with its own
+                   constraints, each standing alone     cells, and the capture mode
+                   with every number resolved
+                   (mlp_tile_func.sdc and
+                   mlp_tile_shift.sdc)
+================== ==================================== ================================================
 
-Each Liberty view is written in a session with one corner loaded, because with
-several corners loaded every view gets the slow corner's clock-to-output. The
-stream and register ports are registered beside their pins, so their arcs do
-not pass through an SRAM and do not rest on the SRAMs' typical-only model. The
-tile's inner closure does rest on it, so its slack on SRAM paths is an
+**Liberty views.** Each corner's views are written in a session with that
+corner's libraries alone, because with several corners loaded every view gets
+the slow corner's clock-to-output. ``write_timing_model`` gives the arcs, but
+it sets the derates aside and keeps only the latest path to each output. We
+therefore replace its figures with flat timing of the tile on its extracted
+wires with the derates of the functional constraints (5%, and 10% on the
+SRAMs), as follows.
+
+* Setup and hold of an input are the data delay from the port, less the
+  capture clock's latency, plus the register's own check, for a rising and a
+  falling input. Both views carry the same values.
+* Each output is timed at each of the seven loads of its table, 1.44 to
+  92.16 fF. The late view takes the latest arrival and the early view the
+  earliest, each with the port's slew at that load. The output pins carry no
+  capacitance, so the table is read at the top's load alone, and the tile's own
+  port wire is inside the figures.
+* The clock tree paths of the clock pins are ``write_timing_model``'s, the
+  earliest times 0.95 and the latest times 1.05.
+
+On run ``views-leakage`` the derate added 3.8 to 40.2 ps to setup and 6.0 to
+37.2 ps to hold at SS (2.2 to 23.4 and 3.3 to 22.1 ps at FF). The earliest
+clock-to-output at 11.52 fF lies 43.8 to 308.9 ps before the latest at SS,
+26.9 to 210.9 ps at TT and 17.9 to 157.5 ps at FF, the widest on
+``loss_err_ready``. The clock tree paths span 221 to 573 ps for ``core_clk``
+and 45 to 69 ps for ``cfg_clk`` at SS.
+
+A chip top reads the late view for max delays and the early view for min
+delays. The views already carry the tile's derate, so a top that derates its
+own cells must leave the tile's arcs at 1.0, or the tile's clock-to-output is
+derated twice:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max mlp_tile_ss_late.lib
+   read_liberty -corner ss -min mlp_tile_ss_early.lib
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */mlp_tile]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */mlp_tile]
+
+The stream and register ports are registered beside their pins, so their arcs
+do not pass through an SRAM and do not rest on the SRAMs' typical-only model.
+The tile's inner closure does rest on it, so its slack on SRAM paths is an
 estimate. At the top, the sign-off command passes the tile as a hardened block
 only when the tile's own run says PASS on the same GDS and RTL, so the top
 stays open until the tile signs off.
 
+**Read-back.** ``make views-check`` places one instance of the tile on its
+abstract in a small top, reads each corner's two Liberty views as above, with
+the functional constraints' clocks and derates on the top, and holds the arcs
+at 34 named ports to flat timing of the tile's netlist on the database's own
+SPEF with the same derates. The ports are 16 inputs and 18 outputs, one of
+each port group of every link, the register port and the tile-reset outputs
+(``flow/views_check.tcl``). Setup and hold of each input and the late and early
+clock-to-output of each output, with the constraints' 10 fF on the output,
+must agree within 5 ps.
+
+====== ======== ======== ================= ================= =============
+Corner Setup    Hold     Late clock-to-    Early clock-to-   Run
+                         output            output
+====== ======== ======== ================= ================= =============
+SS     0.0 ps   0.0 ps   0.1 ps            0.1 ps            views-leakage
+TT     0.0 ps   0.0 ps   0.0 ps            0.1 ps            views-leakage
+FF     0.0 ps   0.0 ps   0.1 ps            0.1 ps            views-leakage
+====== ======== ======== ================= ================= =============
+
+The table gives the largest difference between Liberty and flat timing over
+the named ports of each kind, rounded to 0.1 ps. For example, at SS the late
+view puts ``loss_err_ready`` 870.7 ps after the clock edge at the tile's pin
+and the early view 563.6 ps, against 870.8 and 563.7 ps in flat timing.
+
+The read-back also reads each mode's stand-alone constraints onto the netlist
+in a fresh session. Any warning while reading fails, so an object that the
+netlist lacks fails. The constraints must hold both clocks with the periods of
+the mode's own constraints, the same pins under case analysis, and a -max and
+a -min delay on every port for both edges, except on the two pins held by case
+analysis in the shift mode. ``check_setup`` must say of them what it says of the
+mode's own constraints read on the same netlist. On run ``views-leakage`` both
+modes passed, with 457 inputs and 373 outputs delayed in the functional mode
+and 455 inputs and 373 outputs in the shift mode.
+
+``make views-check-fails`` feeds the read-back seven bad inputs, and each must
+fail by name:
+
+=================================================== =====================================================
+Bad input                                           Failure
+=================================================== =====================================================
+No late view at SS                                  ``no late Liberty view``
+Late view with ``loss_out_valid`` 10 ps later       ``loss_out_valid`` late clock-to-output, and nothing
+                                                    else
+Early view with ``loss_out_valid`` 10 ps later      ``loss_out_valid`` early clock-to-output, and nothing
+                                                    else
+``write_timing_model``'s own output as both views   Setup and hold of ``enc_feat_valid``, late
+                                                    clock-to-output of ``loss_out_valid``
+The late view read for min delays too               Early clock-to-output only
+Functional SDC with a reference pin that the        The read warning that names the pin
+netlist lacks
+Functional SDC without ``enc_feat_valid``'s -min    ``enc_feat_valid has no input delay -min``, and
+input delay                                         nothing else
+=================================================== =====================================================
+
 Limits of the views
 -------------------
 
-These hold for the views of run ``clean-0f9fef9`` and were found by the
-read-back.
+These hold for the views of run ``views-leakage``.
 
-* The Liberty carries no derate, since ``write_timing_model`` sets it aside, so
-  its arcs are 20 to 33 ps optimistic against flat timing with the 5% derate.
-  The top must derate the tile's arcs itself.
-* Each output keeps only its latest path. The earliest flat arrival at an output
-  is up to 64 ps earlier at SS, 43 ps at TT and 30 ps at FF (93, 65 and 47 ps
-  with the derate), so hold at the top from the tile's outputs reads optimistic.
+* Setup and hold are single values for a sharp edge at the pin, since the
+  constraints give the views no driving cell. A slower edge from the top's
+  driver adds to the delay of the tile's first stage, which the views leave
+  out.
+* Clock-to-output is exact at the seven loads of each table and interpolated
+  between them. Above 92.16 fF the timer extrapolates.
+* The Liberty views cover the functional mode. There ``scan_en`` and
+  ``scan_mode`` are held at 0 and have no arcs, and neither have
+  ``cfg_wdata[31:2]``, which no register reads. The shift mode has its SDC but
+  no Liberty view of its own.
+* With the shift constraints, ``check_setup`` finds 10,254 endpoints without a
+  constraint on the netlist, and the stand-alone shift SDC leaves the same
+  ones. They are the scan inputs of 6,902 flip-flops, 1,560 data inputs and
+  1,792 SRAM write-data pins. With ``scan_en`` held at 1, OpenSTA disables the
+  rising arc from CLK to GCLK of the clock gates, so on the netlist of run
+  ``views-leakage`` 6,912 registers, the SRAMs among them, see no rising clock
+  edge in that mode, and the shift paths into them are not timed.
 * The top must time the tile with propagated clocks. With ideal clocks the
-  tile's insertion delay of about 480 ps at SS would come off every
-  clock-to-output.
+  tile's insertion delay would come off every clock-to-output.
 * The stand-alone SDC gives each port budget against a register inside the tile
   (``-reference_pin``), the one nearest the mean clock arrival, so a top that
   reads it must name that pin under the tile's instance path.

@@ -1,161 +1,50 @@
 # Hand-off views of the tile for the chip top
 
-# Corner ss, tt or ff gives that corner's Liberty and SPEF. Corner all gives the views that hold at
-# every corner (constraints, abstract and netlist), and runs first, because the Liberty views are
-# built from its constraints.
+# Corner all extracts the parasitics and writes the abstract and the netlist. Corner ss, tt or ff
+# writes that corner's late and early Liberty views, from the functional constraints that
+# flow/views_sdc.tcl resolves on the same parasitics.
 set corner $::env(VIEWS_CORNER)
 set out_dir $::env(VIEWS_OUT)
+set work_dir $out_dir/work
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform_dir/lib/NLDM
-set sram_masters {fakeram7_256x256 fakeram_256x128}
+set spef_file $work_dir/mlp_tile.spef
 set processes {ss SS tt TT ff FF}
-if {$corner eq "all"} {
-  set corners [dict keys $processes]
-} elseif {[dict exists $processes $corner]} {
-  set corners [list $corner]
-} else {
+if {$corner ne "all" && ![dict exists $processes $corner]} {
   error "VIEWS_CORNER is '$corner', not one of all [dict keys $processes]"
 }
-file mkdir $out_dir
+file mkdir $work_dir
 
 read_db $::env(VIEWS_DB)
 source flow/checks.tcl
 
-# Liberty
+# Libraries of one corner
 # A timing view written with several corners loaded takes the slow corner's clock-to-output at
-# every corner, so a corner's Liberty view comes from a session with only that corner's libraries.
+# every corner. The extraction needs only the units, which it takes from the SS libraries.
+set lib_corner [expr {$corner eq "all" ? "ss" : $corner}]
+set lib_dir $platform_dir/lib/NLDM
+set process [dict get $processes $lib_corner]
 suppress_message STA 1212
 suppress_message STA 1140
-define_corners {*}$corners
-foreach name $corners {
-  set process [dict get $processes $name]
-  foreach vt {LVT RVT SLVT} {
-    read_liberty -corner $name $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $name $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $name $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $name $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    read_liberty -corner $name $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  foreach master $sram_masters {
-    read_liberty -corner $name $lib_dir/$master.lib
-  }
+define_corners $lib_corner
+foreach vt {LVT RVT SLVT} {
+  read_liberty -corner $lib_corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty -corner $lib_corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty -corner $lib_corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty -corner $lib_corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+  read_liberty -corner $lib_corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+foreach master {fakeram7_256x256 fakeram_256x128} {
+  read_liberty -corner $lib_corner $lib_dir/$master.lib
 }
 
-# Parasitics, extracted as in the final stage
-# The kit has one set of extraction rules, so the SPEF is the same at every corner.
-source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef_file $out_dir/mlp_tile_$corner.spef
-write_spef $spef_file
-
 if {$corner eq "all"} {
-  read_spef $spef_file
+  # Parasitics, extracted as in the final stage
+  # The kit has one set of extraction rules, so one extraction serves every corner.
+  source $platform_dir/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   file delete $spef_file
-
-  # Constraints without driving cells
-  # The chip top drives every port with its own cells, and write_timing_model would count the
-  # clock port's driving cell into every arc. We read a copy of the functional constraints without
-  # them, so that the reference registers and mean arrivals are those of the views.
-  set work_dir $out_dir/work
-  file mkdir $work_dir
-  foreach name {func.sdc crossings.sdc} {
-    file copy -force constraints/$name $work_dir/$name
-  }
-  set source [open constraints/environment.sdc]
-  set lines [split [read $source] "\n"]
-  close $source
-  set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-  if {[llength $kept] == [llength $lines]} { error "constraints/environment.sdc sets no driving cell" }
-  set target [open $work_dir/environment.sdc w]
-  puts -nonewline $target [join $kept "\n"]
-  close $target
-
-  set ::clock_tree_built 1
-  read_constraints $work_dir/func.sdc
-  set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp -digits 3 $work_dir/resolved.sdc
-
-  # Resolved constraints
-  # write_sdc repeats each derate once for every library copy of the SRAM cells, so repeated
-  # one-line derates are dropped.
-  set source [open $work_dir/resolved.sdc]
-  set body {}
-  set seen {}
-  foreach line [split [read $source] "\n"] {
-    if {[regexp {^(set_driving_cell|source)\s} $line]} { error "resolved constraints still hold: $line" }
-    if {[string match set_timing_derate* $line]} {
-      if {[dict exists $seen $line]} continue
-      dict set seen $line 1
-    }
-    lappend body $line
-  }
-  close $source
-
-  # Reference registers
-  # Each port delay counts from the clock pin of one register, the one that at_mean_arrival chose
-  # as nearest the mean arrival of its clock at every corner.
-  set references {}
-  foreach line $body {
-    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
-      dict set references $clock $pin 1
-    }
-  }
-  if {![dict exists $references core_clk] || ![dict exists $references cfg_clk]} {
-    error "the resolved port delays name no reference register for core_clk and cfg_clk"
-  }
-  set header {}
-  lappend header "# mlp_tile functional mode, stand-alone constraints for the chip top (ps, fF)"
-  lappend header "# Generated by flow/views.tcl from constraints/func.sdc and [file normalize $::env(VIEWS_DB)]."
-  lappend header "#"
-  lappend header "# The port budgets count from the tile's mean clock arrival, as in constraints/func.sdc. Every"
-  lappend header "# port delay below is given against the clock pin of one register (-reference_pin), the register"
-  lappend header "# of its clock that lies nearest the mean arrival of all that clock's registers at SS, TT and FF."
-  lappend header "# The mean is taken midway between early and late arrival, on the extracted wires, with the 5%"
-  lappend header "# derate and no driving cell on the clock port."
-  lappend header "#"
-  lappend header [format "#   %-50s %9s %9s %9s" "clock, reference pin" SS TT FF]
-  foreach clock {core_clk cfg_clk} {
-    set means [lmap name $corners { mean_clock_arrival $clock $name }]
-    lappend header [format "#   %-50s %9.1f %9.1f %9.1f" "$clock mean arrival after its port" {*}$means]
-    foreach pin [dict keys [dict get $references $clock]] {
-      set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-      set offsets {}
-      foreach name $corners mean $means {
-        lappend offsets [expr {[sta::time_sta_ui [dict get $arrivals $clock $name]] - $mean}]
-      }
-      lappend header [format "#   %-50s %+9.1f %+9.1f %+9.1f" $pin {*}$offsets]
-    }
-  }
-  lappend header "#"
-  lappend header "# Port delays by group, in ps from the reference register's clock edge:"
-
-  # Budgets by port group, as resolved
-  set budgets {}
-  foreach line $body {
-    if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{([a-z]+)_} $line \
-        -> direction delay clock side group]} {
-      dict set budgets "${group}_* $clock" "$direction $side" [format %.1f $delay] 1
-    }
-  }
-  lappend header [string trimright [format "#   %-18s %-14s %-14s %-14s %s" "ports, clock" "input -max" "input -min" "output -max" "output -min"]]
-  dict for {key delays} $budgets {
-    set row [list $key]
-    foreach column {"input max" "input min" "output max" "output min"} {
-      lappend row [expr {[dict exists $delays $column] ? [join [dict keys [dict get $delays $column]] ", "] : "none"}]
-    }
-    lappend header [string trimright [format "#   %-18s %-14s %-14s %-14s %s" {*}$row]]
-  }
-  set core_mean [mean_clock_arrival core_clk ss]
-  lappend header "#"
-  lappend header "# For example, an encoder input with -max 765 may reach its pin 765 ps after core_clk reaches"
-  lappend header [format "# the tile's registers, which at SS is %.1f ps after the edge at the core_clk pin. The reference" [expr {765 + $core_mean}]]
-  lappend header "# pins lie inside the tile, so a run of the whole chip names them under the tile's instance."
-  lappend header "#"
-  lappend header "# No driving cell is set: the chip top drives the ports with its own cells."
-  set target [open $out_dir/mlp_tile.sdc w]
-  puts $target [join [concat $header $body] "\n"]
-  close $target
+  write_spef $spef_file
 
   # Abstract
   write_abstract_lef $out_dir/mlp_tile.lef
@@ -168,19 +57,96 @@ if {$corner eq "all"} {
     }
   }
   write_verilog -remove_cells $physical $out_dir/mlp_tile.v
-  puts "views: constraints, abstract and netlist in $out_dir"
+  puts "views: parasitics, abstract and netlist in $out_dir"
   exit
 }
 
-# Timing model
+# Functional constraints, outputs unloaded
 # write_timing_model counts the constraints' output load into every clock-to-output arc, and then
-# adds the load axis of its own tables on top (27 ps at SS for 10 fF), so the outputs are left
-# unloaded for the model. A load set after the SPEF is timed wrongly, so the SPEF comes after it.
-read_constraints $out_dir/mlp_tile.sdc
+# adds the load axis of its own tables on top (27 ps at SS for 10 fF). A load set after the SPEF is
+# timed wrongly, so the SPEF comes after it.
+set sdc_file $out_dir/mlp_tile_func.sdc
+read_constraints $sdc_file
 set_load 0 [all_outputs]
 read_spef $spef_file
-set model_file $out_dir/work/mlp_tile_$corner.lib
-file mkdir [file dirname $model_file]
+
+# Derates of the clock tree
+# The clock tree paths hold cells and wires only, so their derated delays are the plain ones times
+# the global early and late factors.
+set source [open $sdc_file]
+set global_derates [regexp -all -inline -line {^set_timing_derate [^\[]*$} [read $source]]
+close $source
+set tree_factors {}
+foreach line $global_derates {
+  if {![regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side factor]} {
+    error "$sdc_file: $line splits the global derate, which the clock tree paths can't follow"
+  }
+  dict set tree_factors $side $factor
+}
+if {[dict size $tree_factors] != 2} { error "$sdc_file sets no global early and late derate" }
+
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+# {clock {setup|hold {rise|fall ps}}}: the input's setup and hold constraints as write_timing_model
+# forms them, the data delay from the port, less the capture clock's latency, plus the register's
+# own check, worst over the registers that the port reaches.
+proc input_checks {port} {
+  set checks {}
+  foreach rf {rise fall} {
+    foreach path_end [find_timing_paths -${rf}_from $port -path_delay min_max] {
+      set clock [$path_end target_clk]
+      if {$clock eq "NULL"} continue
+      set path [$path_end path]
+      set data [expr {[$path arrival] - [[$path start_path] arrival]}]
+      set latency [$path_end target_clk_delay]
+      if {[$path_end min_max] eq "max"} {
+        set kind setup
+        set margin [ps [expr {$data - $latency + [$path_end margin]}]]
+      } else {
+        set kind hold
+        set margin [ps [expr {$latency - $data + [$path_end margin]}]]
+      }
+      set key [list [get_name $clock] $kind $rf]
+      if {[dict exists $checks {*}$key]} { set margin [expr {max($margin, [dict get $checks {*}$key])}] }
+      dict set checks {*}$key $margin
+    }
+  }
+  return $checks
+}
+
+# {clock edge {rise|fall ps}}: the latest (max) or earliest (min) arrival at the output after each
+# launching clock edge, over all paths, as write_timing_model takes the latest
+proc output_arrivals {port side} {
+  set arrivals {}
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  foreach rf {rise fall} {
+    set paths [$vertex path_iterator $rf $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} continue
+      set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set key [list $clock [dict get {rise rising_edge fall falling_edge} $edge] $rf]
+      set time [ps [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+      if {[dict exists $arrivals {*}$key]} { set time [tcl::mathfunc::$side $time [dict get $arrivals {*}$key]] }
+      dict set arrivals {*}$key $time
+    }
+    $paths finish
+  }
+  return $arrivals
+}
+
+# Input constraints with the derates
+# write_timing_model sets the derates aside, so its arcs are put right afterwards from these.
+set inputs {}
+foreach port [all_inputs] {
+  if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+  dict set inputs [get_full_name $port] [input_checks $port]
+}
+
+# Timing model without the derates
+set model_file $work_dir/mlp_tile_${corner}_model.lib
 write_timing_model -library_name mlp_tile_$corner -cell_name mlp_tile $model_file
 
 # Supply pins
@@ -188,17 +154,158 @@ write_timing_model -library_name mlp_tile_$corner -cell_name mlp_tile $model_fil
 # supply ports, and neither the kit's cells nor the SRAMs carry supply pins in their Liberty
 # views, so we take them out.
 set source [open $model_file]
-set text [read $source]
+set model [read $source]
 close $source
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} continue
   set name [$bterm getName]
   set pattern [format {\n *pin\("%s"\) \{[^{}]*\}} $name]
-  if {[regsub $pattern $text "" text] != 1} {
+  if {[regsub $pattern $model "" model] != 1} {
     error "supply pin $name is not a plain pin in $model_file"
   }
 }
-set target [open $out_dir/mlp_tile_$corner.lib w]
-puts -nonewline $target $text
-close $target
-puts "views: Liberty and SPEF at $corner in $out_dir"
+
+# Load axes of the clock-to-output tables
+set output_names [lmap port [all_outputs] { get_full_name $port }]
+set axes {}
+set pin ""
+foreach line [split $model "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} continue
+  if {$pin ni $output_names || ![regexp {^\s*index_1\("([^"]*)"\);$} $line -> values]} continue
+  set axis [lmap value [split $values ","] { string trim $value }]
+  if {[dict exists $axes $pin] && [dict get $axes $pin] ne $axis} { error "$pin has tables on different load axes" }
+  dict set axes $pin $axis
+}
+
+# Clock-to-output with the derates, at every load of the axis
+# The model gives each output pin the tile's own load on its driver as capacitance and adds the
+# driver's load curve to the arrival without load, which leaves out the resistance of the port
+# wire. Instead we time each output at every load of its table, and the views give the output pins
+# no capacitance, so that the axis is the chip top's load alone. Loads set after the SPEF are left
+# out of the timing, so the SPEF is read again after each step.
+set outputs {}
+set slews {}
+set points [tcl::mathfunc::max {*}[lmap axis [dict values $axes] { llength $axis }]]
+for {set index 0} {$index < $points} {incr index} {
+  dict for {name axis} $axes {
+    if {$index < [llength $axis]} { set_load -pin_load [lindex $axis $index] [get_ports $name] }
+  }
+  read_spef $spef_file
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  dict for {name axis} $axes {
+    if {$index >= [llength $axis]} continue
+    set port [get_ports $name]
+    dict set outputs $name late $index [output_arrivals $port max]
+    dict set outputs $name early $index [output_arrivals $port min]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach rf {rise fall} {
+      dict set slews $name late $index $rf [ps [$vertex slew $rf max]]
+      dict set slews $name early $index $rf [ps [$vertex slew $rf min]]
+    }
+  }
+}
+
+# Late and early views
+# Both views hold the same arcs. Setup and hold carry the derated constraints in both. The late
+# view's clock-to-output is the latest derated arrival and the early view's the earliest. The chip
+# top reads the late view for max and the early view for min delays.
+proc write_view {model kind file} {
+  global corner inputs outputs slews tree_factors
+  set lines {}
+  set used {}
+  set adjustments {}
+  set pin ""
+  set timing_type ""
+  set related ""
+  set table ""
+  foreach line [split $model "\n"] {
+    if {[regexp {^library \((\S+)\) \{$} $line -> name]} {
+      set line "library (${name}_$kind) \{"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
+      set timing_type ""
+    } elseif {[regexp {^\s*bus\("[^"]+"\) \{$} $line]} {
+      set pin ""
+    } elseif {[regexp {^(\s*capacitance : )\S+;$} $line -> head] && [dict exists $outputs $pin] && $timing_type eq ""} {
+      set line "${head}0.0000;"
+    } elseif {[regexp {^\s*timing\(\) \{$} $line]} {
+      set timing_type ""
+      set related ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";$} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\S+);$} $line -> timing_type]} {
+    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {[string match {*values(*} $line]} {
+      if {![regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} { error "unparsed table at pin $pin: $line" }
+      if {$timing_type eq ""} { error "values outside a timing group at pin $pin" }
+      set rf [expr {[string match rise_* $table] || $table eq "cell_rise" ? "rise" : "fall"}]
+      if {[regexp {^(setup|hold)_(rising|falling)$} $timing_type -> check]} {
+        set key [list $pin $related $check $rf]
+        if {![dict exists $inputs {*}$key]} { error "no derated $check figure for $pin $rf against $related" }
+        if {[llength [split $values ","]] != 1} { error "$pin $timing_type $table is not a scalar" }
+        set value [dict get $inputs {*}$key]
+        dict lappend adjustments $check [expr {$value - $values}]
+        set values [format %.5f $value]
+        dict set used $key 1
+      } elseif {$timing_type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}} {
+        set key [list $related $timing_type $rf]
+        set old_values [split $values ","]
+        if {![dict exists $outputs $pin] || [llength $old_values] != [dict size [dict get $outputs $pin $kind]]} {
+          error "$pin $table does not follow the load axis"
+        }
+        set values {}
+        foreach index [dict keys [dict get $outputs $pin $kind]] old $old_values {
+          if {![dict exists $outputs $pin $kind $index {*}$key]} { error "no $kind arrival at $pin $rf after $related" }
+          set value [dict get $outputs $pin $kind $index {*}$key]
+          dict lappend adjustments $kind [expr {$value - $old}]
+          lappend values [format %.5f $value]
+        }
+        set values [join $values ","]
+        dict set used [list $pin $kind {*}$key] 1
+      } elseif {$timing_type in {rising_edge falling_edge}} {
+        set old_values [split $values ","]
+        if {[llength $old_values] != [dict size [dict get $slews $pin $kind]]} { error "$pin $table does not follow the load axis" }
+        set values [join [lmap index [dict keys [dict get $slews $pin $kind]] { format %.5f [dict get $slews $pin $kind $index $rf] }] ","]
+      } elseif {[regexp {^(min|max)_clock_tree_path$} $timing_type -> side]} {
+        set factor [dict get $tree_factors [expr {$side eq "min" ? "early" : "late"}]]
+        set values [join [lmap value [split $values ","] { format %.5f [expr {$value * $factor}] }] ","]
+      } else {
+        error "timing type $timing_type at pin $pin is not handled"
+      }
+      set line "$head$values$tail"
+    }
+    lappend lines $line
+  }
+
+  # Every figure must have found its arc
+  dict for {port clocks} $inputs {
+    dict for {clock checks} $clocks {
+      dict for {check edges} $checks {
+        foreach rf [dict keys $edges] {
+          if {![dict exists $used [list $port $clock $check $rf]]} { error "the model has no $check arc for $port $rf against $clock" }
+        }
+      }
+    }
+  }
+  dict for {port sides} $outputs {
+    dict for {clock edges} [dict get $sides $kind 0] {
+      dict for {edge times} $edges {
+        foreach rf [dict keys $times] {
+          if {![dict exists $used [list $port $kind $clock $edge $rf]]} { error "the model has no arc for $port $rf after $clock" }
+        }
+      }
+    }
+  }
+
+  set target [open $file w]
+  puts -nonewline $target [join $lines "\n"]
+  close $target
+  set labels {setup "setup" hold "hold" late "late clock-to-output" early "early clock-to-output"}
+  dict for {name values} $adjustments {
+    puts [format "views: %s %s view, %s %+.1f to %+.1f ps from the model's, %d values" $corner $kind \
+      [dict get $labels $name] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
+}
+
+write_view $model late $out_dir/mlp_tile_${corner}_late.lib
+write_view $model early $out_dir/mlp_tile_${corner}_early.lib
+puts "views: late and early Liberty at $corner in $out_dir"

@@ -1,28 +1,36 @@
-# Read-back of the hand-off views at one corner
+# Read-back of the hand-off views
 
-set corner $::env(VIEWS_CHECK_CORNER)
-# Step flat times the tile's netlist on the database's own SPEF and writes the figures of the named
-# ports. Step model reads the abstract and the Liberty view around one instance of the tile in a
-# small top, and holds the Liberty's arcs to those figures.
+# Step flat times the tile's netlist on the database's own SPEF at one corner and writes the
+# figures of the named ports. Step model reads the abstract and that corner's late and early
+# Liberty views around one instance of the tile in a small top, and holds their arcs to those
+# figures. Step sdc_source reads one mode's own constraints onto the netlist and keeps what
+# check_setup says of them, and step sdc reads that mode's stand-alone constraints onto the
+# netlist in a fresh session and checks them.
 set step $::env(VIEWS_CHECK_STEP)
+set scope [expr {$step in {sdc sdc_source} ? $::env(VIEWS_CHECK_MODE) : $::env(VIEWS_CHECK_CORNER)}]
 set views_dir $::env(VIEWS_OUT)
 set check_dir $::env(VIEWS_CHECK_OUT)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set figures_file $check_dir/flat_$corner.txt
 file mkdir $check_dir
 
-# Named ports, one each way on every link
+# Named ports, each stream port group, the register port and the tile-reset notices
 set named_ports {
-  enc_feat_valid enc_err_valid loss_err_data[0] loss_out_valid
-  opt_w_addr[10] opt_grad_data[63] cfg_req cfg_rdata[0]
+  enc_feat_valid enc_feat_data[127] enc_feat_last enc_err_ready
+  loss_out_ready loss_err_valid loss_err_data[0] loss_err_last
+  opt_w_valid opt_w_data[64] opt_w_addr[10] opt_grad_ready
+  cfg_req cfg_we cfg_addr[7] cfg_wdata[1]
+  enc_feat_ready enc_err_valid enc_err_data[0] enc_err_last enc_tile_reset
+  loss_out_valid loss_out_data[127] loss_out_last loss_err_ready loss_tile_reset
+  opt_w_ready opt_grad_valid opt_grad_data[63] opt_grad_last opt_tile_reset
+  cfg_ack cfg_rdata[0] cfg_rdata[31]
 }
 
 # Tolerance
-# The Liberty view is the same timer's account of the same netlist and wires, so setup and hold
-# agree to rounding. Its output tables leave out the resistance of the tile's own port wire
-# against the outside load, which puts clock-to-output up to 3 ps early on the named ports (13 ps
-# of wire behind cfg_rdata[0] at SS). 5 ps admits that, and still rejects an output load or a
-# driving cell counted into the arcs (25 ps or more).
+# The Liberty views are the same timer's account of the same netlist and wires with the same
+# derates, so setup and hold agree to rounding. Their output tables hold flat arrivals at the loads
+# of their axis, so clock-to-output differs only by the interpolation between two loads. 5 ps still
+# rejects an early arc 10 ps late, an output load or a driving cell counted into the arcs (25 ps or
+# more), and at SS a view without the derate at every named port (7 ps or more).
 set tolerance 5.0
 
 set failures 0
@@ -41,6 +49,17 @@ proc missing_from {names others} {
 
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
+}
+
+# Output of a command, which fails on any warning or error
+proc quiet {label script} {
+  utl::teeStringBegin
+  set code [catch {uplevel 1 $script} message]
+  set messages [utl::teeStringEnd]
+  set complaints [regexp -all -inline -line {^.*(?:WARNING|ERROR) .*$} $messages]
+  if {$code} { lappend complaints $message }
+  if {[llength $complaints]} { error "$label: [join $complaints {, }]" }
+  return $messages
 }
 
 # Setup and hold of an input as write_timing_model forms them: the data delay from the port, less
@@ -70,35 +89,63 @@ proc port_figures {port} {
   return [concat $figures [list sram $sram]]
 }
 
+# {warning {names}}: check_setup's complaints, each with the objects listed under it
+proc setup_complaints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
+  set messages [utl::teeStringEnd]
+  set complaints {}
+  set warning ""
+  foreach line [split $messages "\n"] {
+    if {[regexp {^(Warning|Error|WARNING|ERROR)} $line]} {
+      set warning [regsub {\d+} $line N]
+      dict set complaints $warning {}
+    } elseif {$warning ne "" && [regexp {^\s+(\S.*)$} $line -> name]} {
+      dict lappend complaints $warning $name
+    } elseif {[string trim $line] ne ""} {
+      set warning ""
+    }
+  }
+  return $complaints
+}
+
+# The tile's netlist on the kit's libraries of one corner
+proc read_tile {corner} {
+  global platform_dir views_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  set sram_masters {fakeram7_256x256 fakeram_256x128}
+  foreach master $sram_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  set lib_dir $platform_dir/lib/NLDM
+  set process [string toupper $corner]
+  suppress_message STA 1212
+  suppress_message STA 1140
+  foreach vt {LVT RVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  foreach master $sram_masters {
+    read_liberty $lib_dir/$master.lib
+  }
+  read_verilog $views_dir/mlp_tile.v
+  link_design mlp_tile
+}
+
 if {[catch {
   if {$step eq "flat"} {
     # Flat timing of the tile
+    set corner $scope
+    set figures_file $check_dir/flat_$corner.txt
     file delete $figures_file
     source flow/checks.tcl
-    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-    foreach flavour {L R SL} {
-      read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-    }
-    set sram_masters {fakeram7_256x256 fakeram_256x128}
-    foreach master $sram_masters {
-      read_lef $platform_dir/lef/$master.lef
-    }
-    set lib_dir $platform_dir/lib/NLDM
-    set process [string toupper $corner]
-    suppress_message STA 1212
-    suppress_message STA 1140
-    foreach vt {LVT RVT SLVT} {
-      read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-      read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-      read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-      read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-      read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    }
-    foreach master $sram_masters {
-      read_liberty $lib_dir/$master.lib
-    }
-    read_verilog $views_dir/mlp_tile.v
-    link_design mlp_tile
+    read_tile $corner
     set physical 0
     foreach instance [[ord::get_db_block] getInsts] {
       if {[[$instance getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} { incr physical }
@@ -106,16 +153,13 @@ if {[catch {
     if {$physical} { error "the netlist holds $physical filler, decap or tap cells" }
 
     # The loads go in ahead of the SPEF, which would otherwise time them wrongly.
-    read_constraints $views_dir/mlp_tile.sdc
-    utl::teeStringBegin
-    read_spef $::env(VIEWS_SPEF)
-    set messages [utl::teeStringEnd]
-    if {[regexp -line {^.*(WARNING|ERROR) .*$} $messages line]} { error "SPEF $::env(VIEWS_SPEF): $line" }
+    read_constraints $views_dir/mlp_tile_func.sdc
+    quiet "SPEF $::env(VIEWS_SPEF)" { read_spef $::env(VIEWS_SPEF) }
     report_worst_slack -max
     report_worst_slack -min
 
     # Loads on the named outputs, as the constraints give them
-    set source [open $views_dir/mlp_tile.sdc]
+    set source [open $views_dir/mlp_tile_func.sdc]
     set constraints [read $source]
     close $source
     set loads {}
@@ -123,25 +167,19 @@ if {[catch {
       dict set loads $port $load
     }
 
-    # Port figures
-    # write_timing_model sets the derates aside, so its arcs are compared with the figures
-    # without them. The figures with the 5% derate show what the chip top must add to the arcs.
-    set derated {}
-    foreach port $named_ports {
-      dict set derated $port [port_figures $port]
-    }
-    unset_timing_derate
+    # Port figures with the constraints' derates
     set figures [open $figures_file w]
     puts $figures [list ports [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]]]
     foreach port $named_ports {
-      set plain [port_figures $port]
       set load [expr {[dict exists $loads $port] ? [dict get $loads $port] : ""}]
-      puts $figures [list port $port plain $plain derated [dict get $derated $port] load $load]
+      puts $figures [list port $port figures [port_figures $port] load $load]
     }
     close $figures
     puts "views check: flat figures at $corner in $figures_file"
   } elseif {$step eq "model"} {
     # Flat figures
+    set corner $scope
+    set figures_file $check_dir/flat_$corner.txt
     if {![file isfile $figures_file]} { error "no flat figures at $figures_file" }
     set source [open $figures_file]
     set flat {}
@@ -158,16 +196,23 @@ if {[catch {
     if {![llength $netlist_ports]} { error "no netlist ports in $figures_file" }
 
     # Kit, abstract and Liberty
-    set liberty_file $views_dir/mlp_tile_$corner.lib
-    if {[info exists ::env(VIEWS_CHECK_LIB)]} { set liberty_file $::env(VIEWS_CHECK_LIB) }
-    if {![file isfile $liberty_file]} { error "no Liberty view at $liberty_file" }
+    # The late view times max paths and setup, the early view min paths and hold.
+    set views [dict create late $views_dir/mlp_tile_${corner}_late.lib early $views_dir/mlp_tile_${corner}_early.lib]
+    foreach kind {late early} {
+      set variable VIEWS_CHECK_[string toupper $kind]
+      if {[info exists ::env($variable)]} { dict set views $kind $::env($variable) }
+      if {![file isfile [dict get $views $kind]]} { error "no $kind Liberty view at [dict get $views $kind]" }
+    }
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach flavour {L R SL} {
       read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
     read_lef $views_dir/mlp_tile.lef
-    read_liberty $liberty_file
-    puts "views check: [file normalize $views_dir/mlp_tile.lef] and [file normalize $liberty_file]"
+    define_corners $corner
+    quiet "late view" { read_liberty -corner $corner -max [dict get $views late] }
+    quiet "early view" { read_liberty -corner $corner -min [dict get $views early] }
+    puts "views check: [file normalize $views_dir/mlp_tile.lef], [file normalize [dict get $views late]] (max)\
+      and [file normalize [dict get $views early]] (min)"
 
     # Abstract pins and supply straps
     set master [[ord::get_db] findMaster mlp_tile]
@@ -214,26 +259,28 @@ if {[catch {
       fail "abstract pins differ from the netlist: missing [lrange $missing 0 4], extra [lrange $extra 0 4]"
     }
 
-    # Liberty pins
-    set cell [lindex [get_lib_cells */mlp_tile] 0]
-    if {$cell eq ""} { error "$liberty_file holds no cell mlp_tile" }
-    set liberty_pins {}
-    set ports [$cell liberty_port_iterator]
-    while {[$ports has_next]} {
-      set port [$ports next]
-      if {[$port is_bus]} {
-        set bits [$port member_iterator]
-        while {[$bits has_next]} { lappend liberty_pins [[$bits next] bus_name] }
-        $bits finish
-      } else {
-        lappend liberty_pins [$port bus_name]
+    # Liberty pins of both views
+    foreach library [get_libs *] {
+      set cell [$library find_liberty_cell mlp_tile]
+      if {$cell eq "NULL" || $cell eq ""} { error "library [get_name $library] holds no cell mlp_tile" }
+      set liberty_pins {}
+      set ports [$cell liberty_port_iterator]
+      while {[$ports has_next]} {
+        set port [$ports next]
+        if {[$port is_bus]} {
+          set bits [$port member_iterator]
+          while {[$bits has_next]} { lappend liberty_pins [[$bits next] bus_name] }
+          $bits finish
+        } else {
+          lappend liberty_pins [$port bus_name]
+        }
       }
-    }
-    $ports finish
-    set missing [missing_from $netlist_ports $liberty_pins]
-    set extra [missing_from $liberty_pins $netlist_ports]
-    if {[llength $missing] || [llength $extra]} {
-      fail "Liberty pins differ from the netlist: missing [lrange $missing 0 4], extra [lrange $extra 0 4]"
+      $ports finish
+      set missing [missing_from $netlist_ports $liberty_pins]
+      set extra [missing_from $liberty_pins $netlist_ports]
+      if {[llength $missing] || [llength $extra]} {
+        fail "Liberty pins of [get_name $library] differ from the netlist: missing [lrange $missing 0 4], extra [lrange $extra 0 4]"
+      }
     }
 
     # Top with one instance of the tile
@@ -264,11 +311,10 @@ if {[catch {
     puts $netlist "  mlp_tile u_tile (\n[join $connections ",\n"]\n  );"
     puts $netlist "endmodule"
     close $netlist
-    utl::teeStringBegin
-    read_verilog $top_file
-    link_design chip_top
-    set messages [utl::teeStringEnd]
-    if {[regexp -line {^.*(WARNING|ERROR) .*$} $messages line]} { error "top netlist $top_file: $line" }
+    quiet "top netlist $top_file" {
+      read_verilog $top_file
+      link_design chip_top
+    }
 
     set margin 10.0
     set die_width [expr {double($width) / $dbu + 2 * $margin}]
@@ -282,10 +328,11 @@ if {[catch {
     }
 
     # Clocks of the stand-alone constraints, on the top's own ports
-    set source [open $views_dir/mlp_tile.sdc]
-    set clocks [regexp -all -inline -line {^create_clock .*$} [read $source]]
+    set source [open $views_dir/mlp_tile_func.sdc]
+    set text [read $source]
     close $source
-    if {![llength $clocks]} { error "no clocks in $views_dir/mlp_tile.sdc" }
+    set clocks [regexp -all -inline -line {^create_clock .*$} $text]
+    if {![llength $clocks]} { error "no clocks in $views_dir/mlp_tile_func.sdc" }
     foreach line $clocks {
       eval $line
     }
@@ -293,32 +340,43 @@ if {[catch {
     # tree path, off every clock-to-output. Propagated clocks keep the arcs as written.
     set_propagated_clock [all_clocks]
 
+    # Derates of a chip top
+    # The views carry the tile's derates, so a top that derates its own cells and wires must leave
+    # the tile's arcs at 1.0. The check does as such a top would.
+    set derates [regexp -all -inline -line {^set_timing_derate [^\[]*$} $text]
+    if {![llength $derates]} { error "no global derate in $views_dir/mlp_tile_func.sdc" }
+    foreach line $derates {
+      eval $line
+    }
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */mlp_tile]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */mlp_tile]
+
     # Liberty arcs against flat timing
     set report [open $check_dir/check_$corner.txt w]
     foreach port $named_ports {
       if {![dict exists $flat $port]} { error "no flat figures for $port" }
-      set plain [dict get $flat $port plain]
-      set clock [dict get $plain clock]
-      if {[dict get $plain direction] eq "input"} {
+      set reference [dict get $flat $port figures]
+      set clock [dict get $reference clock]
+      if {[dict get $reference direction] eq "input"} {
         set_input_delay 0 -clock $clock [get_ports $port]
         set arcs {setup setup hold hold}
       } else {
         set_output_delay 0 -clock $clock [get_ports $port]
         set load [dict get $flat $port load]
         if {$load ne ""} { set_load -pin_load $load [get_ports $port] }
-        set arcs {late clock-to-output}
+        set arcs {late "late clock-to-output" early "early clock-to-output"}
       }
       if {[catch {port_figures $port} model]} {
-        fail "$corner $port has no arc in the Liberty view: $model"
+        fail "$corner $port has no arc in the Liberty views: $model"
         continue
       }
-      set note [expr {[dict get $plain sram] ? ", estimate: the path crosses an SRAM's typical-only view" : ""}]
+      set note [expr {[dict get $reference sram] ? ", estimate: the path crosses an SRAM's typical-only view" : ""}]
       foreach {key arc} $arcs {
         set liberty [dict get $model $key]
-        set reference [dict get $plain $key]
-        set difference [expr {$liberty - $reference}]
-        set line [format "%s %-17s %-15s Liberty %7.1f ps, flat %7.1f ps, difference %+5.1f ps, flat with derates %7.1f ps%s" \
-          $corner $port $arc $liberty $reference $difference [dict get $flat $port derated $key] $note]
+        set flat_value [dict get $reference $key]
+        set difference [expr {$liberty - $flat_value}]
+        set line [format "%s %-17s %-21s Liberty %7.1f ps, flat %7.1f ps, difference %+5.1f ps%s" \
+          $corner $port $arc $liberty $flat_value $difference $note]
         puts $report $line
         if {abs($difference) > $tolerance} {
           fail "$line, over $tolerance ps"
@@ -326,27 +384,142 @@ if {[catch {
           puts "PASS $line"
         }
       }
-
-      # The Liberty view keeps only the latest path to each output, which the top then times hold
-      # with too.
-      if {[dict get $plain direction] eq "output"} {
-        set line [format "%s %-17s %-15s Liberty %7.1f ps, flat %7.1f ps, difference %+5.1f ps, flat with derates %7.1f ps%s" \
-          $corner $port "earliest output" [dict get $model early] [dict get $plain early] \
-          [expr {[dict get $model early] - [dict get $plain early]}] [dict get $flat $port derated early] $note]
-        puts $report $line
-        puts "NOTE $line"
-      }
     }
     close $report
+  } elseif {$step eq "sdc_source"} {
+    # The mode's own constraints on the netlist, with ideal clocks
+    set mode $scope
+    source flow/checks.tcl
+    read_tile ss
+    read_constraints constraints/$mode.sdc
+    set source_file $check_dir/setup_$mode.txt
+    set target [open $source_file w]
+    dict for {warning names} [setup_complaints] {
+      puts $target [list $warning [lsort $names]]
+    }
+    close $target
+    puts "views check: check_setup on constraints/$mode.sdc in $source_file"
+  } elseif {$step eq "sdc"} {
+    set mode $scope
+    set sdc_file $views_dir/mlp_tile_$mode.sdc
+    if {[info exists ::env(VIEWS_CHECK_SDC)]} { set sdc_file $::env(VIEWS_CHECK_SDC) }
+    set label "$mode constraints"
+    if {![file isfile $sdc_file]} { error "no constraints at $sdc_file" }
+
+    # Clocks and constant pins of the mode's own constraints
+    set source [open constraints/$mode.sdc]
+    set text [read $source]
+    close $source
+    set expected_clocks {}
+    foreach {line name period port} [regexp -all -inline -line {^create_clock -name (\S+) -period (\S+) \[get_ports (\S+)\]$} $text] {
+      dict set expected_clocks $name [list [format %.3f $period] $port]
+    }
+    set expected_constants [lsort [regexp -all -inline -line {^set_case_analysis \S+ \[get_ports \S+\]$} $text]]
+    if {![dict size $expected_clocks]} { error "no clocks found in constraints/$mode.sdc" }
+
+    # Fresh session with the netlist
+    source flow/checks.tcl
+    read_tile ss
+    quiet "$label $sdc_file" { read_sdc $sdc_file }
+
+    # check_setup as on the mode's own constraints
+    # In the shift mode the scan flops' functional inputs are left untimed, so check_setup is not
+    # clean there. Its complaints must be the same as with the mode's own constraints.
+    set source_file $check_dir/setup_$mode.txt
+    if {![file isfile $source_file]} { error "no check_setup result of constraints/$mode.sdc at $source_file" }
+    set source [open $source_file]
+    set expected {}
+    foreach line [split [read $source] "\n"] {
+      if {$line ne ""} { dict set expected {*}$line }
+    }
+    close $source
+    set complaints [dict map {warning names} [setup_complaints] { lsort $names }]
+    set same 1
+    foreach warning [lsort -unique [concat [dict keys $complaints] [dict keys $expected]]] {
+      set names [expr {[dict exists $complaints $warning] ? [dict get $complaints $warning] : "none"}]
+      set reference [expr {[dict exists $expected $warning] ? [dict get $expected $warning] : "none"}]
+      if {$names ne $reference} {
+        fail "$label: check_setup '$warning' differs from constraints/$mode.sdc, first [lindex [concat [missing_from $names $reference] [missing_from $reference $names]] 0]"
+        set same 0
+      }
+    }
+    if {$same} {
+      set summary [lmap {warning names} $complaints { format "%s (%d)" $warning [llength $names] }]
+      puts "PASS $label: check_setup as on constraints/$mode.sdc: [expr {[llength $summary] ? [join $summary {, }] : {clean}}]"
+    }
+
+    # The constraints as the session holds them
+    set written $check_dir/sdc_$mode.sdc
+    write_sdc -no_timestamp -digits 3 $written
+    set source [open $written]
+    set text [read $source]
+    close $source
+    set clocks {}
+    foreach {line name period port} [regexp -all -inline -line {^create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]$} $text] {
+      dict set clocks $name [list $period $port]
+    }
+    set constants [lsort [lmap {line value port} [regexp -all -inline -line {^set_case_analysis (\S+) \[get_ports \{(\S+)\}\]$} $text] {
+      format "set_case_analysis %s \[get_ports %s\]" $value $port
+    }]]
+    set delays {}
+    foreach {line direction flags port} [regexp -all -inline -line {^set_(input|output)_delay \S+ -clock \[get_clocks \{\S+\}\]((?: -(?:rise|fall|min|max))*) .*\[get_ports \{(\S+)\}\]$} $text] {
+      set edges [regexp -all -inline {rise|fall} $flags]
+      set sides [regexp -all -inline {min|max} $flags]
+      foreach side [expr {[llength $sides] ? $sides : {min max}}] {
+        foreach rf [expr {[llength $edges] ? $edges : {rise fall}}] {
+          dict set delays $port $direction $side $rf 1
+        }
+      }
+    }
+
+    # Clocks
+    if {[lsort -stride 2 $clocks] ne [lsort -stride 2 $expected_clocks]} {
+      fail "$label: clocks are {$clocks}, constraints/$mode.sdc has {$expected_clocks}"
+    } else {
+      puts "PASS $label: clocks [join [lmap {name figures} $clocks { format "%s %s ps" $name [lindex $figures 0] }] {, }]"
+    }
+
+    # Constant pins
+    if {$constants ne $expected_constants} {
+      fail "$label: case analysis is {$constants}, constraints/$mode.sdc has {$expected_constants}"
+    } else {
+      puts "PASS $label: [llength $constants] pins held by case analysis as in constraints/$mode.sdc"
+    }
+
+    # Port delays
+    set held [lmap constant $constants { lindex [regexp -inline {get_ports (\S+)\]} $constant] 1 }]
+    set clock_ports [lmap {name figures} $clocks { lindex $figures 1 }]
+    set counts {input 0 output 0}
+    set missing 0
+    foreach port [get_ports *] {
+      set name [get_full_name $port]
+      set direction [get_property $port direction]
+      if {$direction ni {input output} || $name in $clock_ports} continue
+      if {$direction eq "input" && $name in $held && ![dict exists $delays $name]} continue
+      foreach side {max min} {
+        set edges [expr {[dict exists $delays $name $direction $side] ? [dict keys [dict get $delays $name $direction $side]] : {}}]
+        if {![llength $edges]} {
+          fail "$label: $name has no $direction delay -$side"
+          incr missing
+        } elseif {[llength $edges] < 2} {
+          fail "$label: $name has a $direction delay -$side for the [lindex $edges 0] edge alone"
+          incr missing
+        }
+      }
+      dict incr counts $direction
+    }
+    if {!$missing} {
+      puts "PASS $label: [dict get $counts input] inputs and [dict get $counts output] outputs with -max and -min delays"
+    }
   } else {
-    error "VIEWS_CHECK_STEP is '$step', not flat or model"
+    error "VIEWS_CHECK_STEP is '$step', not flat, model, sdc_source or sdc"
   }
 } message]} {
-  fail "$corner $step: $message"
+  fail "$scope $step: $message"
 }
 
 if {$failures} {
-  puts "views check: $failures failed at $corner"
+  puts "views check: $failures failed at $scope"
   exit 1
 }
-puts "views check: pass at $corner"
+puts "views check: pass at $scope"
