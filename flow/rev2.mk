@@ -83,19 +83,22 @@ $(REV2_BUILD)/rev2.gds: $(REV2_BUILD)/rev2.odb
 	set -o pipefail; /usr/bin/time -f 'rev2 gds: %e s' $(REV2_ORFS_MAKE) do-gds 2>&1 | tee $(REV2_BUILD)/logs/gds.log
 	cp $(REV2_ORFS_RESULTS)/6_final.gds $@
 
-# Sign-off of the revision 2 database, then the project's own checks on it: the four-state run of
-# the patched RTL, the scan shift of its netlist with the chain lengths of the ECO's log, and the
-# measurement with the Vt bars of requirement 9. Every step runs even when an earlier one fails.
-REV2_SIGNOFF_THREADS ?= 4
-
+# The patched copy's leaf unit benches (the register block's follows its new status width), then its
+# sign-off function checks
 .PHONY: rev2-function rev2-measure rev2-signoff
 rev2-function: $(REV2_SRC)/design.json
+	bash $(REV2_SRC)/tests/unit/run_leaf.sh
 	signoff run $(REV2_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/rev2_function -j $(THREADS)
 
 rev2-measure: $(REV2_BUILD)/rev2.odb
 	mkdir -p $(REV2_BUILD)/measure
 	set -o pipefail; MEASURE_DB=$< MEASURE_OUT=$(REV2_BUILD)/measure MEASURE_VT_BARS=1 \
 	  $(REV2_OPENROAD) flow/measure.tcl 2>&1 | tee $(REV2_BUILD)/measure/measure.log
+
+# Sign-off of the revision 2 database, then the project's own checks on it: the four-state run of
+# the patched RTL, the scan shift of its netlist with the chain lengths of the ECO's log, and the
+# measurement with the Vt bars of requirement 9. Every step runs even when an earlier one fails.
+REV2_SIGNOFF_THREADS ?= 4
 
 rev2-signoff: $(REV2_BUILD)/rev2.gds $(REV2_BUILD)/1_synth.v
 	status=0; \
