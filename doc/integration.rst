@@ -8,12 +8,29 @@ edge, and takes its clocks, resets, register bus and scan from the south. The
 interface document gives the ports and their protocols. These notes add what
 the top needs in order to place, supply, clock, reset and test the tile.
 
-The top takes its views from the database of the leakage ECO of requirement 9,
-which keeps the closed database's cells, places, wires and clock tree and swaps
-only Vt flavours. Every figure below names the run that made it. Clock, power
-and drop figures come from ``clean-0f9fef9``, the clean-clone sign-off of both
-databases, and the pins and straps from the final database of ``grt-margin``,
-whose floorplan scripts are unchanged.
+The top takes its views from the revision 2 database. Revision 2 adds the
+non-finite flags and the batch count to STATUS (ID revision ``0x02``) as a
+functional ECO on the database of the leakage ECO of requirement 9, which keeps
+the closed database's cells, places, wires and clock tree and swaps only Vt
+flavours. Every figure below names the run that made it. Clock, power and drop
+figures come from ``clean-0f9fef9``, the clean-clone sign-off of release 1.0,
+and the pins and straps from the final database of ``grt-margin``, whose
+floorplan scripts are unchanged.
+
+Revision 2 for the top
+----------------------
+
+Nothing changes at the pins. The frozen check of ``signoff/mlp_tile_rev2.toml``
+compares the revision 2 database with the leakage database and finds the ports,
+pin shapes and outline unchanged and no cell of the leakage database moved or
+removed, so a top floorplanned around release 1.0 places revision 2 in the same
+spot. The ECO adds its cells in place of filler and decap cells. Its routing
+reroutes every signal net from its guides and keeps the clock nets that the
+change leaves alone, so the parasitics of almost every signal net differ from
+release 1.0. The top must take the SPEF and the Liberty views of revision 2 and
+time the tile again, and must not reuse release 1.0 parasitics for any net.
+Software tells the revisions apart by ID bits 15:8. Revision 1 reads STATUS bits
+11, 12 and 31:16 as 0.
 
 Outline
 -------

@@ -556,13 +556,37 @@ The ECO stage (``make rev2``) then works on the leakage database in two steps.
 and its guides taken away, in a trial on the routed tile with the same cells
 placed (run ``rev2-route-trial``). The router brought the violations down from
 972 to 31 in six iterations and then kept 31 through iteration 10, because it
-could not move the kept wires of the new cells' neighbours. A full reroute, as
-the release's timing ECO stage does it, routed clean but moved every net's
-parasitics: on the leakage database it left 449 endpoints under the 10 ps setup
-margin and 257 nets over the slew margin, many of them paths that the leakage
-ECO had brought down to its margins (run ``rev2-eco``). The stage therefore
-routes the changed nets together with the signal nets of every cell within 5 um
-of a changed cell, each from its own guides, and keeps every other wire
-(``REV2_ROUTE=incremental``, ``flow/rev2_route.tcl``). ``REV2_ROUTE=full`` gives
-the full reroute. The chip top must take the parasitics of the rerouted nets
-from the revision 2 views. The frozen check counts them.
+could not move the kept wires of the new cells' neighbours. Adding the signal
+nets of every cell within 5 um of a change (8,209 nets) did not help: one kept
+wire left a rerouted pin without an access point (DRT-1231), and after the
+nets around it were given back the router stayed at 971 violations from
+iteration 5 to 15. A full reroute, as the release's timing ECO stage does it,
+routed clean but moved the clock arrivals as well as the signal wires: on the
+leakage database it left 449 endpoints under the 10 ps setup margin, the port
+paths among them, since their budgets count from the reference register's
+clock arrival (run ``rev2-eco``). The stage therefore reroutes every signal net
+from its guides and keeps the wires of the clock nets that the change leaves
+alone (``REV2_ROUTE=signals``, ``flow/rev2_route.tcl``). ``REV2_ROUTE=full`` and
+``REV2_ROUTE=incremental`` keep the other two modes. The chip top must take the
+parasitics of every signal net from the revision 2 views.
+
+**Frozen table and goals.** ``signoff/mlp_tile_rev2.toml`` starts its frozen
+check from the leakage database and keeps ports, pin shapes, outline and
+placement. The frozen check does not count filler and decap cells as cells, so
+the fillers that new cells replace need no ``except`` entry (an entry that
+matches no change fails the check), and the stage lists them in its build
+folder instead. The goals on the check's figures are derived from the change:
+
+==================== ====== ==================================================
+Figure               Bound  Derivation
+==================== ====== ==================================================
+``cells_added``      301    the 99 mapped cells, and at most one repair cell
+                            for each of the 202 nets that the change touches
+``cells_removed``    0      the change removes no logic, and fillers do not
+                            count
+``cells_moved``      0      new cells take filler runs, and a resize that
+                            would move a neighbour is undone
+``nets_rerouted``    70,474 every signal net outside the clock tree, which the
+                            signals mode gives back to the router, after the
+                            repair's new nets
+==================== ====== ==================================================

@@ -35,3 +35,7 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 70474

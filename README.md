@@ -80,13 +80,24 @@ the notes for the chip top.
   change any output by tests/mutants/prove_equivalent.sh; for the dot-product
   unit's enable the last step of that argument is written out, not
   machine-checked (tests/mutants/README.rst).
-- The Liberty views carry no derate and keep only the latest path to each
-  output, and the stand-alone SDC covers the functional mode only
+- Routing the revision 2 change moves the timing of the whole tile. Routing the
+  changed nets alone, or with their neighbours within 5 um, never finished
+  around the kept wires (31 and 971 violations left), so the stage reroutes
+  every signal net and keeps only the clock wires. That reroute alone took setup
+  at SS from +4.8 ps to -32.1 ps and put 252 nets over 80% of the slew limit,
+  on paths that the leakage ECO had left at its 10 ps margin (runs/rev2-eco).
+- The Liberty views are single values for a sharp edge at each pin, interpolated
+  between the seven loads of their tables, and cover the functional mode only.
+  In the stand-alone shift SDC, OpenSTA leaves the registers behind clock gates
+  untimed, because the gates' rising arc is disabled with ``scan_en`` held at 1
   (doc/integration.rst, Limits of the views).
-- The leakage stage's final margin check has not been seen to fail on a bad
-  input; only its footprint check has.
-- The closed database's row in runs/signoff.csv is the one of run `grt-margin`,
-  which the record check found within 2% of run `clean-0f9fef9`.
+- The revision 2 bench accepts STATUS snapshots up to 32 ``cfg_clk`` cycles old,
+  where the interface gives 16, and a fault that delays the gradient flag by 8
+  core cycles against the pass field passed it. Clearing the running flags at a
+  core reset cannot be seen from outside, since F1 clears them as well.
+- ``make leakage-fails`` shows the leakage stage's final check failing on a
+  slowed setup path only. Its hold and electrical branches have not been seen
+  to fail.
 
 ## Building and testing
 
