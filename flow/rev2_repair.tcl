@@ -107,9 +107,12 @@ foreach inst $added {
 }
 
 # A resized cell that has grown takes the fillers beside it. Where it would overlap another cell,
-# the resize is undone, since that cell may not move.
+# the resize is undone, since that cell may not move. So is the resize of a cell on a clock net,
+# whose wires the first step kept without their guides: the router stopped on 15 such nets
+# (DRT-0206) when their flops had changed size.
 gap_index
 set undone 0
+set kept_resizes {}
 foreach inst $resized {
   set box [$inst getBBox]
   set overlapped {}
@@ -124,6 +127,16 @@ foreach inst $resized {
     }
   }
   set from [dict get $existing [$inst getName]]
+  set clocked ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [is_clock_net [$iterm getNet]]} { set clocked [[$iterm getNet] getName] }
+  }
+  if {$clocked ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $from]
+    record "RESIZE undone [$inst getName] $from, which is on the kept clock net $clocked"
+    incr undone
+    continue
+  }
   if {$blocked ne ""} {
     $inst swapMaster [[ord::get_db] findMaster $from]
     record "RESIZE undone [$inst getName] $from, which would overlap [$blocked getName]"
@@ -135,6 +148,7 @@ foreach inst $resized {
     odb::dbInst_destroy $filler
   }
   record "RESIZE [$inst getName] $from to [[$inst getMaster] getName]"
+  lappend kept_resizes $inst
 }
 record "FIGURE resizes_undone $undone"
 
@@ -153,8 +167,8 @@ close $removed
 record "FIGURE repair_fillers_removed [llength $::gap_removed]"
 
 # Routing of the nets that the repair changed, as in the first step
-if {[llength $added] + [llength $resized] - $undone} {
-  route_changes [concat $added $resized] $::env(REV2_ROUTE) 5000 rev2_repair
+if {[llength $added] + [llength $kept_resizes]} {
+  route_changes [concat $added $kept_resizes] $::env(REV2_ROUTE) 5000 rev2_repair
 } else {
   global_route -end_incremental
 }
