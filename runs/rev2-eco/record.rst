@@ -44,3 +44,48 @@ stopped the run there. Two fixes followed, in commit ``be60c51``: each unit's
 checks are mapped on their own (99 cells, no gate takes bits of both units), and
 the stage reroutes only the changed nets and the nets of the cells within 5 um
 of a change, keeping every other wire.
+
+Incremental runs
+----------------
+
+With the changed nets and the nets of every cell within 5 um of a change
+rerouted (8,209 nets, commit ``be60c51``), the router stopped in its second
+iteration on DRT-1231 at ``u_operand_path/g_unit[0].next_chunk[12]/SI``, a pin of
+a rerouted net whose access point a kept wire had taken. With the nets of the
+321 cells around it given back (commit ``e77b794``) it reached 971 violations in
+iteration 5 and stayed there through iteration 15, and we stopped it.
+
+Signals mode
+------------
+
+The run that stands (commit ``87ec677`` for the first step) kept the wires of
+the 1,426 clock nets and rerouted the other 70,162 nets from their guides. The
+first step placed 99 cells in place of 116 filler and decap cells, hung the four
+flag flops on leaves 138 and 154 of the ungated ``core_clk_regs`` tree, the
+``status_hold`` bits on leaf 153 beside ``status_hold[4]`` and the
+``status_shadow`` bits on ``cfg_clk`` leaves, and the router finished with 0
+violations in 33 minutes. The chains grew to 1,317, 1,321, 1,321, 1,317, 1,318,
+1,318, 1,318 and 109 flops.
+
+Timing on the extracted wires came out much as after the full reroute, so the
+clock wires were not the main cause:
+
+=============================== ================= ===================
+Figure (SS setup, FF hold)      Leakage database  After signals route
+=============================== ================= ===================
+Worst setup slack               +4.78 ps          -32.09 ps
+Endpoints under 10 ps of setup  1                 453
+Nets over 80% of the slew limit 0                 252
+Worst hold slack                +5.26 ps          +2.60 ps
+=============================== ================= ===================
+
+The worst path is the release's own worst one, the sequencer's result index
+into the transpose block registers (``u_transpose/g_buffer[1].g_row[0].g_group[1].elements[24]``),
+followed by the encoder ports' registers at -21 to -23 ps. The new logic's
+paths are not among them after the per-unit mapping. The repair rounds took
+setup to -17.63 ps (footprints held), -17.02 ps (free) and -16.59 ps (all
+flavours), with hold at +6.05 ps, 317 new cells and 671 resizes, of which 392
+would have overlapped a neighbour and were undone. Its second route stopped on
+DRT-0206: 15 clock nets, kept without guides by the first step, had flops that
+the repair had resized. The resize of any cell on a kept clock net is now
+undone too (commit ``de68757``), and the repair step ran again.

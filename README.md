@@ -21,8 +21,25 @@ against the reference model. The outline was derived from the frozen netlist:
 283.86 x 189.24 um (3:2, 53,718 um²) at 54.08% utilization. The flow takes the
 tile through scan insertion, clock tree, global and detailed routing, a timing
 ECO on the routed database, filler and GDS. The leakage ECO of requirement 9
-then swaps Vt flavours in place on that closed database, and the chip top takes
-the ECO database's views.
+then swaps Vt flavours in place on that closed database. Revision 2 adds the
+non-finite flags and the batch count to STATUS as a functional ECO on the
+leakage database (doc/spec.rst, Revision 2), and the chip top is to take the
+revision 2 database's views.
+
+**Release 1.1 is not signed off.** Revision 2's RTL, model, bench and cases are
+patches in eco/, and the patched copy passes all twelve bench runs, its
+mutants (28 of 30 and 19 of 20 in CI) and the four-state run. Its ECO stage
+places the 99 new cells in filler gaps on ungated leaves and in the scan
+chains without moving a cell, but routing the change moves the whole tile's
+timing: every mode of routing that kept the other wires failed to finish, and
+rerouting the signal nets took setup at SS from +4.8 ps to -32.1 ps on paths
+that the leakage ECO had left at its 10 ps margin. The repair with the
+release's margins brought it to -16.6 ps before its own reroute
+(runs/rev2-eco). What the sign-off command gives on the final revision 2
+database is in runs/rev2-eco and signoff/pending. The closed and leakage
+databases were rebuilt from a clean clone and came out with release 1.0's
+figures (setup +4.3 and +4.8 ps, 28.3% and 1.2% SLVT, 1.516 and 1.339 mW of TT
+leakage).
 
 **Release 1.0** is run `clean-0f9fef9`: `make signoff` from a clean clone at
 commit `0f9fef9`, whose flow was built at `a552368` with the same inputs, so
