@@ -4,20 +4,20 @@ mlp_tile,bench_batch_cycles,49286
 mlp_tile,bench_dot_units,2
 mlp_tile,bench_error_to_gradient_cycles,34
 mlp_tile,bench_pass_cycles,8192
-mlp_tile,cell_area_um2,9724.69
+mlp_tile,cell_area_um2,9884.39
 mlp_tile,core_area_um2,51618.8
 mlp_tile,die_area_um2,53717.7
 mlp_tile,excepted_endpoints,1081
 mlp_tile,exceptions,11
-mlp_tile,hold_slack_ns,-0.002671
+mlp_tile,hold_slack_ns,0.003245
 mlp_tile,max_delays_ns,11.176
 mlp_tile,pass_unit_cycles,16384
 mlp_tile,period_ns,1.176
-mlp_tile,power_mw,65.0976
-mlp_tile,setup_slack_ns,0.014649
+mlp_tile,power_mw,65.3221
+mlp_tile,setup_slack_ns,0.004333
 mlp_tile,synth_cells,59563
 mlp_tile,timed_endpoints,42073
-mlp_tile,wire_length_um,960456
+mlp_tile,wire_length_um,958789
 mlp_tile_leakage,batch_unit_cycles,98572
 mlp_tile_leakage,bench_batch_cycles,49286
 mlp_tile_leakage,bench_dot_units,2
