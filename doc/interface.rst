@@ -131,12 +131,12 @@ words. A word holds two neighbouring columns of one row: column ``c`` in bits
 result tiles of the dot-product units, so it depends on ``DOT_UNITS``. With
 ``t = n / (2 * DOT_UNITS)`` and ``k`` the row within the tile:
 
-=========== ============================== ==============================================
-DOT_UNITS   Row of word ``n``              First column ``c`` of word ``n``
-=========== ============================== ==============================================
+=========== ================================ ==============================================
+DOT_UNITS   Row of word ``n``                First column ``c`` of word ``n``
+=========== ================================ ==============================================
 4           ``4 * (t / 16) + (n mod 8) / 2`` ``4 * (t mod 16) + 2 * (n mod 2)``
 2           ``4 * (t / 32) + (n mod 4)``     ``2 * (t mod 32)``
-=========== ============================== ==============================================
+=========== ================================ ==============================================
 
 For example, with four units words 0 and 1 are row 0, columns 0 to 3, word 2 is
 row 1, columns 0 and 1, and word 8 is row 0, columns 4 and 5. With two units word

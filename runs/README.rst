@@ -23,8 +23,8 @@ grt-margin         sign-off     +0.015   0.000    -0.003   0          0         
 eco-slew-trial     ECO          -0.002   -0.003   -0.001   0          0         not read      slew-repair/record.rst
 trial2             sign-off     +0.023   0.000    +0.005   0          0         not read      (this table)
 clean-0f9fef9      sign-off     +0.004   0.000    +0.003   0          0         29,688        clean-0f9fef9/record.rst
-rev2-route-trial   route (stop) not read not read not read 0          31        not read         rev2-route-trial/record.rst
-rev2-eco           ECO repair   -0.017   not read +0.006   0          0         not read         rev2-eco/record.rst
+rev2-route-trial   route (stop) not read not read not read 0          31        not read      rev2-route-trial/record.rst
+rev2-eco           ECO repair   -0.017   not read +0.006   0          0         not read      rev2-eco/record.rst
 clean-1.1          sign-off     +0.004   0.000    +0.003   0          0         29,688        clean-1.1/record.rst
 ================== ============ ======== ======== ======== ========== ========= ============= ==========================
 

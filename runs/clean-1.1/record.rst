@@ -11,17 +11,16 @@ stage. This is not the single ``make signoff`` that release 1.1 asks for: the
 revision 2 database was still being repaired, and its sign-off and the views'
 read-back did not run.
 
-=========================== ==================== ==========================
-Figure                      Closed (``mlp_tile``) Leakage (``mlp_tile_leakage``)
-=========================== ==================== ==========================
-Verdict                     SIGNOFF PASS, 27     SIGNOFF PASS, 28 passed
-                            passed
-Setup slack at SS           +4.333 ps            +4.781 ps
-Hold slack                  +3.245 ps            +5.262 ps
-Power at TT, workload       65.322 mW            64.309 mW
-Four-state run, scan shift  pass, pass           (same RTL), pass
-``make measure``            pass                 pass, SLVT 1.2%, RVT 80.8%
-=========================== ==================== ==========================
+=========================== ============================ ==============================
+Figure                      Closed (``mlp_tile``)        Leakage (``mlp_tile_leakage``)
+=========================== ============================ ==============================
+Verdict                     SIGNOFF PASS, 27 passed      SIGNOFF PASS, 28 passed
+Setup slack at SS           +4.333 ps                    +4.781 ps
+Hold slack                  +3.245 ps                    +5.262 ps
+Power at TT, workload       65.322 mW                    64.309 mW
+Four-state run, scan shift  pass, pass                   same RTL, pass
+``make measure``            pass                         pass, SLVT 1.2%, RVT 80.8%
+=========================== ============================ ==============================
 
 Both runs wrote their rows of runs/signoff.csv with ``--record`` (the record
 check is then N/A), so the closed database's row is no longer the one of run
