@@ -35,11 +35,17 @@ timing: every mode of routing that kept the other wires failed to finish, and
 rerouting the signal nets took setup at SS from +4.8 ps to -32.1 ps on paths
 that the leakage ECO had left at its 10 ps margin. The repair with the
 release's margins brought it to -16.6 ps before its own reroute
-(runs/rev2-eco). What the sign-off command gives on the final revision 2
-database is in runs/rev2-eco and signoff/pending. The closed and leakage
-databases were rebuilt from a clean clone and came out with release 1.0's
-figures (setup +4.3 and +4.8 ps, 28.3% and 1.2% SLVT, 1.516 and 1.339 mW of TT
-leakage).
+(runs/rev2-eco). The repair's own reroute had not finished when this session's
+work stopped, so the sign-off command has not run on a revision 2 database and
+the views have been read back on the leakage database only (run
+`views-leakage`, within 0.1 ps for setup, hold and late and early
+clock-to-output at SS, TT and FF). The misses known from the stage's own
+timing are in signoff/pending. The closed and leakage databases were rebuilt
+from a clean clone and signed off again at commit `de68757` (run `clean-1.1`:
+`SIGNOFF PASS mlp_tile` and `SIGNOFF PASS mlp_tile_leakage`, setup +4.3 and
++4.8 ps, hold +3.2 and +5.3 ps, the project's own checks passing), with release
+1.0's figures, and their rows in runs/signoff.csv come from that run. The table
+below is release 1.0's.
 
 **Release 1.0** is run `clean-0f9fef9`: `make signoff` from a clean clone at
 commit `0f9fef9`, whose flow was built at `a552368` with the same inputs, so
