@@ -44,7 +44,7 @@ $(REV2_BUILD)/1_synth.v: $(REV2_SRC)/design.json flow/config.mk constraints/func
 # ECO stage
 # The new logic is mapped onto RVT cells first, then added to the leakage database, placed in
 # filler gaps and routed, and the tile is repaired, filled and written out.
-REV2_ROUTE ?= signals
+REV2_ROUTE ?= held
 REV2_ENV = REV2_BUILD=$(REV2_BUILD) REV2_ROUTE=$(REV2_ROUTE) REV2_MAP_OUT=$(REV2_BUILD)/map \
   LEAKAGE_BUILD=$(LEAKAGE_BUILD) FLOW_BUILD=$(FLOW_BUILD)
 

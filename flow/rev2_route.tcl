@@ -7,6 +7,13 @@
 # changed nets and the signal nets of the cells within the window of a change, and keeps every other
 # wire. Either way the incremental global route, started by the caller before its edits, gives the
 # changed nets their guides, and a kept net loses its guides, so that the detailed router leaves it.
+#
+# The held mode routes the changed nets alone and keeps every other wire exactly. The detailed
+# router moves the wires of regular nets that stand in its way, whatever their wire type, so each
+# kept net is made special for the route, with its wire's shapes copied as special wires, which the
+# router only avoids. The copies are removed after the route and the net's own wire, untouched, is
+# regular again. Where violations remain, the kept signal nets named in them or with a pin within
+# 1 um are given back to the router, and it routes again; clock nets stay held.
 
 # A clock net feeds or drives a clock pin: those of the flops, clock gates and SRAMs
 proc is_clock_net {net} {
@@ -19,8 +26,8 @@ proc is_clock_net {net} {
 
 proc route_changes {cells mode window prefix} {
   set block [ord::get_db_block]
-  if {$mode ni {incremental signals full}} {
-    error "REV2_ROUTE is '$mode', not incremental, signals or full"
+  if {$mode ni {held incremental signals full}} {
+    error "REV2_ROUTE is '$mode', not held, incremental, signals or full"
   }
 
   set changed [dict create]
@@ -40,7 +47,7 @@ proc route_changes {cells mode window prefix} {
       if {$mode eq "signals" && [is_clock_net $net]} continue
       dict set rerouted [$net getName] $net
     }
-  } else {
+  } elseif {$mode eq "incremental"} {
     set bucket 10000
     set boxes [dict create]
     foreach inst $cells {
@@ -92,6 +99,13 @@ proc route_changes {cells mode window prefix} {
     }
   }
   global_route -end_incremental -congestion_report_file $::rev2_dir/${prefix}_congestion.rpt
+  set unguided {}
+  dict for {name net} $rerouted {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      lappend unguided $name
+    }
+  }
+  if {[llength $unguided]} { error "[llength $unguided] rerouted nets have no guides: [lrange $unguided 0 9]" }
 
   # The kept nets' guides are saved, so that a net can be given back to the router later
   set saved [dict create]
@@ -106,16 +120,44 @@ proc route_changes {cells mode window prefix} {
       $net clearGuides
     }
   }
+  if {$mode eq "held"} {
+    set ::route_held [dict create]
+    set shapes 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
+      if {[$net getWire] eq "NULL"} continue
+      incr shapes [hold_net $net]
+      dict set ::route_held [$net getName] $net
+    }
+    record "FIGURE ${prefix}_held_nets [dict size $::route_held] with $shapes shapes"
+  }
 
   # A kept wire can leave a rerouted pin without an access point (DRT-1231). The router then stops,
   # and the nets of every cell within 3 um of that pin's cell are given back to it, with their old
   # guides and without their wires, before it starts again.
   for {set attempt 1} {1} {incr attempt} {
+    if {$mode eq "held" && $attempt == 1} { clear_access_points }
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::rev2_dir/${prefix}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set end_iteration [expr {$mode eq "held" ? 10 : 64}]
+    set failed [catch {detailed_route -output_drc $::rev2_dir/${prefix}_drc.rpt -droute_end_iter $end_iteration -verbose 1} message]
     set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {$mode eq "full" || $attempt >= 4
+    if {!$failed} {
+      if {$mode ne "held" || $attempt >= 6} break
+      set nets [marker_nets $::rev2_dir/${prefix}_drc.rpt 1000]
+      if {![llength $nets]} break
+      set given {}
+      foreach net $nets {
+        if {![dict exists $saved [$net getName]] || [is_clock_net $net]} continue
+        lappend given $net
+        dict set rerouted [$net getName] $net
+      }
+      set added [llength $given]
+      if {!$added} break
+      give_back $given saved $mode
+      record "ROUTE attempt $attempt left violations, $added kept nets named in them or near them given back to the router"
+      continue
+    }
+    if {$mode eq "full" || $attempt >= 6
         || ![regexp {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $text -> name]} {
       error $message
     }
@@ -126,29 +168,165 @@ proc route_changes {cells mode window prefix} {
     set y0 [expr {[$box yMin] - 3000}]
     set x1 [expr {[$box xMax] + 3000}]
     set y1 [expr {[$box yMax] + 3000}]
-    set added 0
+    set given [dict create]
     foreach other [$block getInsts] {
       set other_box [$other getBBox]
       if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![dict exists $saved [$net getName]]} continue
-        foreach guide [dict get $saved [$net getName]] {
-          lassign $guide layer via_layer guide_box congested
-          odb::dbGuide_create $net $layer $via_layer $guide_box $congested
-        }
-        dict unset saved [$net getName]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        dict set given [$net getName] $net
         dict set rerouted [$net getName] $net
-        incr added
       }
     }
+    set added [dict size $given]
+    give_back [dict values $given] saved $mode
     record "ROUTE attempt $attempt stopped at $name (DRT-1231), $added nets near it given back to the router"
+  }
+  if {$mode eq "held"} {
+    dict for {name net} $::route_held {
+      $net destroySWires
+      $net clearSpecial
+    }
+    record "FIGURE ${prefix}_nets_released [dict size $::route_held]"
   }
   record "FIGURE ${prefix}_route_attempts $attempt, rerouted [dict size $rerouted] nets"
   set report [open $::rev2_dir/${prefix}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
   record "FIGURE ${prefix}_route_violations $violations"
+}
+
+# A kept net's wire, copied as special wires: its segments as boxes on their layers and its vias at
+# their origins. Returns the number of shapes.
+proc hold_net {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin [$net getWire]
+  set count 0
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set origin [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$box xMin] - [$origin xMin]}] [expr {[$box yMin] - [$origin yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr count
+    }
+  }
+  $net setSpecial
+  return $count
+}
+
+# Kept nets go back to the router, regular again and without their wires. In the held mode their
+# pins get access points first, since a held net's pins got none in the route before, and the
+# global router places a pin by its access point: without them it chose other cells of its grid
+# than the detailed router, which stopped on pins outside their guides (DRT-0215, DRT-0218). The
+# global router then routes every regular net again; the held ones are special. The other modes
+# give the nets their old guides.
+proc give_back {nets saved_name mode} {
+  upvar $saved_name saved
+  foreach net $nets {
+    if {[info exists ::route_held] && [dict exists $::route_held [$net getName]]} {
+      $net destroySWires
+      $net clearSpecial
+      dict unset ::route_held [$net getName]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$mode ne "held"} {
+      foreach guide [dict get $saved [$net getName]] {
+        lassign $guide layer via_layer guide_box congested
+        odb::dbGuide_create $net $layer $via_layer $guide_box $congested
+      }
+    }
+    dict unset saved [$net getName]
+  }
+  if {$mode eq "held"} {
+    clear_access_points
+    pin_access
+    global_route
+  }
+}
+
+# The nets that a detailed-route report's violations name, and the signal nets of the cells within
+# margin (in database units) of each violation's box
+proc marker_nets {file margin} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set nets [dict create]
+  set areas {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      # Names keep their backslashes, so the line is split on blanks, not read as a list
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} { error "$file names net $name, which is not found" }
+          dict set nets $name $net
+        }
+      }
+    } elseif {[regexp {^\s*bbox = \( *([-0-9.e]+), *([-0-9.e]+) *\) - \( *([-0-9.e]+), *([-0-9.e]+) *\) on Layer} $line -> x0 y0 x1 y1]} {
+      lappend areas [list [expr {round($x0 * $units) - $margin}] [expr {round($y0 * $units) - $margin}] \
+        [expr {round($x1 * $units) + $margin}] [expr {round($y1 * $units) + $margin}]]
+    } elseif {[string trim $line] ne "" && ![regexp {^\s*violation type:} $line]} {
+      error "unparsed line in $file: $line"
+    }
+  }
+  if {[llength $areas]} {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+        }
+        break
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# The database keeps the access points that the release's route chose, while new and resized cells
+# have none, and the router then stopped with a segmentation fault while writing them back
+# (dbITerm::setAccessPoint) after a held route. Every access point is therefore cleared before the
+# first held route, and before the access points are computed again for nets given back, so that
+# they are all computed afresh; no shape changes.
+proc clear_access_points {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  set slots 0
+  foreach inst [$block getInsts] {
+    set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  set pins 0
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set slot 0} {$slot < $slots} {incr slot} { $mpin clearPinAccess $slot }
+        incr pins
+      }
+    }
+  }
+  set destroyed 0
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr destroyed
+  }
+  record "ROUTE access points cleared: $slots slots on $pins pins of [dict size $masters] masters, $destroyed block access points"
 }
