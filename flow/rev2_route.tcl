@@ -122,6 +122,7 @@ proc route_changes {cells mode window prefix} {
   }
   if {$mode eq "held"} {
     set ::route_held [dict create]
+    set ::route_held_wires [dict create]
     set shapes 0
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
@@ -184,11 +185,19 @@ proc route_changes {cells mode window prefix} {
     record "ROUTE attempt $attempt stopped at $name (DRT-1231), $added nets near it given back to the router"
   }
   if {$mode eq "held"} {
+    set released [dict size $::route_held]
     dict for {name net} $::route_held {
-      $net destroySWires
-      $net clearSpecial
+      release_net $net
     }
-    record "FIGURE ${prefix}_nets_released [dict size $::route_held]"
+    record "FIGURE ${prefix}_nets_released $released"
+    set unwired {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unwired [$net getName]
+      }
+    }
+    if {[llength $unwired]} { error "[llength $unwired] nets have no wire after the route: [lrange $unwired 0 9]" }
   }
   record "FIGURE ${prefix}_route_attempts $attempt, rerouted [dict size $rerouted] nets"
   set report [open $::rev2_dir/${prefix}_drc.rpt]
@@ -222,7 +231,22 @@ proc hold_net {net} {
     }
   }
   $net setSpecial
+  # The router destroys the wire of every net when it writes its result, special ones too, so the
+  # wire is detached from the net for the route and attached again afterwards
+  set wire [$net getWire]
+  $wire detach
+  dict set ::route_held_wires [$net getName] $wire
   return $count
+}
+
+# A held net after the route: its copies removed, regular again, with its own wire back
+proc release_net {net} {
+  $net destroySWires
+  $net clearSpecial
+  set name [$net getName]
+  [dict get $::route_held_wires $name] attach $net
+  dict unset ::route_held_wires $name
+  dict unset ::route_held $name
 }
 
 # Kept nets go back to the router, regular again and without their wires. In the held mode their
@@ -235,9 +259,7 @@ proc give_back {nets saved_name mode} {
   upvar $saved_name saved
   foreach net $nets {
     if {[info exists ::route_held] && [dict exists $::route_held [$net getName]]} {
-      $net destroySWires
-      $net clearSpecial
-      dict unset ::route_held [$net getName]
+      release_net $net
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
