@@ -67,7 +67,13 @@ $(REV2_BUILD)/rev2_route.odb: $(LEAKAGE_BUILD)/leakage.odb $(REV2_BUILD)/map/rev
 	  | tee $(REV2_BUILD)/logs/rev2_edit.log
 	test -f $@
 
-$(REV2_BUILD)/rev2.odb: $(REV2_BUILD)/rev2_route.odb flow/rev2_repair.tcl flow/rev2_place.tcl flow/rev2_route.tcl flow/clock_report.tcl \
+$(REV2_BUILD)/rev2_route.spef: $(REV2_BUILD)/rev2_route.odb flow/rev2_extract.tcl $(FLOW_COMMON)
+	rm -f $@
+	set -o pipefail; $(REV2_ENV) /usr/bin/time -f 'rev2 extraction: %e s' $(REV2_OPENROAD) flow/rev2_extract.tcl 2>&1 \
+	  | tee $(REV2_BUILD)/logs/rev2_extract.log
+	test -f $@
+
+$(REV2_BUILD)/rev2.odb: $(REV2_BUILD)/rev2_route.odb $(REV2_BUILD)/rev2_route.spef flow/rev2_repair.tcl flow/rev2_place.tcl flow/rev2_route.tcl flow/clock_report.tcl \
     flow/layer_adjustments.tcl $(FLOW_COMMON)
 	rm -f $@
 	set -o pipefail; $(REV2_ENV) /usr/bin/time -f 'rev2 repair: %e s' $(REV2_OPENROAD) flow/rev2_repair.tcl 2>&1 \

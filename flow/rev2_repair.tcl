@@ -9,9 +9,16 @@ source flow/clock_report.tcl
 source flow/rev2_place.tcl
 source flow/rev2_route.tcl
 source $platform_dir/setRC.tcl
+
+# Parasitics of the routed change, extracted by flow/rev2_extract.tcl. The constraints pick the
+# port budgets' reference register from the clock arrivals, so the parasitics are read before them,
+# as in sign-off and in the leakage stage, and again after them. Read after them, the budgets came
+# from arrivals without wires, and the encoder ports' paths read 24 ps worse.
+read_parasitics $rev2_dir/rev2_route.spef
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
+read_parasitics $rev2_dir/rev2_route.spef
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/layer_adjustments.tcl
 set block [ord::get_db_block]
@@ -33,11 +40,7 @@ proc timing_summary {} {
     [expr {1e12 * $setup}] [expr {1e12 * $hold}] [expr {1e12 * $shift_hold}]]
 }
 
-# Parasitics of the routed change
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $rev2_dir/rev2_route.spef
-read_parasitics $rev2_dir/rev2_route.spef
+# Timing of the routed change
 report_stage_timing
 report_check_types -max_slew -max_capacitance -violators
 report_clock_arrivals
@@ -190,6 +193,7 @@ write_verilog $rev2_dir/rev2.v -remove_cells [concat $fill_masters TAPCELL_ASAP7
 write_def $rev2_dir/rev2.def
 
 # Timing on the extracted parasitics of the ECO database
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $rev2_dir/rev2.spef
 read_parasitics $rev2_dir/rev2.spef
