@@ -73,7 +73,22 @@ $(REV2_BUILD)/rev2_route.spef: $(REV2_BUILD)/rev2_route.odb flow/rev2_extract.tc
 	  | tee $(REV2_BUILD)/logs/rev2_extract.log
 	test -f $@
 
-$(REV2_BUILD)/rev2.odb: $(REV2_BUILD)/rev2_route.odb $(REV2_BUILD)/rev2_route.spef flow/rev2_repair.tcl flow/rev2_place.tcl flow/rev2_route.tcl flow/clock_report.tcl \
+# Pins over 80% of the slew limit, on the leakage database and on the routed change
+$(REV2_BUILD)/leakage_slews.rpt: $(LEAKAGE_BUILD)/leakage.odb flow/rev2_slews.tcl $(FLOW_COMMON)
+	mkdir -p $(REV2_BUILD)/logs
+	rm -f $@
+	set -o pipefail; SLEWS_DB=$(LEAKAGE_BUILD)/leakage.odb SLEWS_SPEF=$(FLOW_BUILD)/final.spef SLEWS_OUT=$@ FLOW_BUILD=$(FLOW_BUILD) \
+	  $(REV2_OPENROAD) flow/rev2_slews.tcl 2>&1 | tee $(REV2_BUILD)/logs/leakage_slews.log
+	test -f $@
+
+$(REV2_BUILD)/rev2_route_slews.rpt: $(REV2_BUILD)/rev2_route.spef flow/rev2_slews.tcl $(FLOW_COMMON)
+	rm -f $@
+	set -o pipefail; SLEWS_DB=$(REV2_BUILD)/rev2_route.odb SLEWS_SPEF=$(REV2_BUILD)/rev2_route.spef SLEWS_OUT=$@ FLOW_BUILD=$(FLOW_BUILD) \
+	  $(REV2_OPENROAD) flow/rev2_slews.tcl 2>&1 | tee $(REV2_BUILD)/logs/rev2_route_slews.log
+	test -f $@
+
+$(REV2_BUILD)/rev2.odb: $(REV2_BUILD)/rev2_route.odb $(REV2_BUILD)/rev2_route.spef $(REV2_BUILD)/leakage_slews.rpt \
+    $(REV2_BUILD)/rev2_route_slews.rpt flow/rev2_repair.tcl flow/rev2_place.tcl flow/rev2_route.tcl flow/clock_report.tcl \
     flow/layer_adjustments.tcl $(FLOW_COMMON)
 	rm -f $@
 	set -o pipefail; $(REV2_ENV) /usr/bin/time -f 'rev2 repair: %e s' $(REV2_OPENROAD) flow/rev2_repair.tcl 2>&1 \

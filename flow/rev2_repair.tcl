@@ -46,6 +46,72 @@ report_check_types -max_slew -max_capacitance -violators
 report_clock_arrivals
 record "FIGURE timing_routed [timing_summary]"
 
+# Margins that the change took
+# The repair keeps the release's slew margin on the nets that the change touched or made worse, and
+# leaves the margins that the leakage database already lacked as release 1.0 signed them off: on
+# its own parasitics it has 1,298 pins over 80% of the slew limit and none over the limit, and a
+# repair over the whole tile buffered 223 nets, most of them untouched by the change. Every other
+# signal net is locked (dont-touch) for the repair, so that it is neither buffered nor rerouted;
+# its driver may still be resized. A pin counts as made worse when it is over the margin on the
+# routed change and was not, or was by at least 1 ps less, on the leakage database.
+proc read_slews {file} {
+  set slews [dict create]
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+      dict set slews $pin $slew
+    } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} [string trim $line]]} {
+      error "unparsed line in $file: $line"
+    }
+  }
+  return $slews
+}
+
+# A pin of a timing report, found in the database, whose names escape the brackets of instances
+proc report_pin_net {name} {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    return [$bterm getNet]
+  }
+  set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} { error "no instance $inst_name for pin $name" }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} { error "no pin $name" }
+  return [$iterm getNet]
+}
+
+set leakage_slews [read_slews $rev2_dir/leakage_slews.rpt]
+set routed_slews [read_slews $rev2_dir/rev2_route_slews.rpt]
+set free [dict create]
+set stream [open $rev2_dir/rev2_edit_nets_changed.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "changed net $name is not found" }
+  dict set free $name $net
+}
+close $stream
+set changed_count [dict size $free]
+set worse 0
+dict for {pin slew} $routed_slews {
+  if {[dict exists $leakage_slews $pin] && $slew < [dict get $leakage_slews $pin] + 1.0} continue
+  incr worse
+  set net [report_pin_net $pin]
+  if {$net ne "NULL"} { dict set free [$net getName] $net }
+}
+set locked {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $free [$net getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend locked $net
+}
+record "FIGURE slew_margin pins over 80% of the limit: leakage [dict size $leakage_slews], routed [dict size $routed_slews], made worse $worse"
+record "FIGURE repair_nets free [dict size $free] ($changed_count changed), locked [llength $locked]"
+
 # Repair
 # Existing cells are locked to their footprints at first, so that no cell but a new one needs a new
 # place, RVT is the only flavour offered, and no existing buffer is removed. Each limit is lifted
@@ -89,6 +155,10 @@ if {[misses]} {
   set_dont_use $dont_use_cells
   repair_round
   record "FIGURE timing_after_all_flavours [timing_summary]"
+}
+
+foreach net $locked {
+  $net setDoNotTouch 0
 }
 
 # Repair cells into filler gaps
@@ -170,7 +240,23 @@ close $removed
 record "FIGURE repair_fillers_removed [llength $::gap_removed]"
 
 # Routing of the nets that the repair changed, as in the first step
+# A resize does not mark its cell's nets for the incremental global route, which left 97 of them
+# without guides, so each net of a changed cell has one pin taken off and put back. The pins of the
+# nets that the first step held have no access points, and the global router places a pin by its
+# access point, so they are all computed again first.
 if {[llength $added] + [llength $kept_resizes]} {
+  set touched [dict create]
+  foreach inst [concat $added $kept_resizes] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+      dict set touched [$net getName] 1
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  clear_access_points
+  pin_access
   route_changes [concat $added $kept_resizes] $::env(REV2_ROUTE) 5000 rev2_repair
 } else {
   global_route -end_incremental
