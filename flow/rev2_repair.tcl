@@ -51,8 +51,8 @@ record "FIGURE timing_routed [timing_summary]"
 # leaves the margins that the leakage database already lacked as release 1.0 signed them off: on
 # its own parasitics it has 1,298 pins over 80% of the slew limit and none over the limit, and a
 # repair over the whole tile buffered 223 nets, most of them untouched by the change. Every other
-# signal net is locked (dont-touch) for the repair, so that it is neither buffered nor rerouted;
-# its driver may still be resized. A pin counts as made worse when it is over the margin on the
+# signal net is locked (dont-touch) for the slew repair, so that it is not buffered; its driver may
+# still be resized. A pin counts as made worse when it is over the margin on the
 # routed change and was not, or was by at least 1 ps less, on the leakage database.
 proc read_slews {file} {
   set slews [dict create]
@@ -106,8 +106,12 @@ dict for {pin slew} $routed_slews {
 set locked {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $free [$net getName]] || [$net isDoNotTouch]} continue
-  $net setDoNotTouch 1
   lappend locked $net
+}
+proc lock_nets {on} {
+  foreach net $::locked {
+    $net setDoNotTouch $on
+  }
 }
 record "FIGURE slew_margin pins over 80% of the limit: leakage [dict size $leakage_slews], routed [dict size $routed_slews], made worse $worse"
 record "FIGURE repair_nets free [dict size $free] ($changed_count changed), locked [llength $locked]"
@@ -124,8 +128,12 @@ foreach inst [$block getInsts] {
 }
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_L *_ASAP7_75t_SL]
 
+# The lock holds for the slew repair only: the setup repair stopped on it (ODB-0372) when it moved
+# a pin of a locked net, and the timing margins are missed at a few endpoints only.
 proc repair_round {args} {
+  lock_nets 1
   repair_design -slew_margin 20 {*}$args
+  lock_nets 0
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal {*}$args
   unset_case_analysis [get_ports scan_en]
@@ -155,10 +163,6 @@ if {[misses]} {
   set_dont_use $dont_use_cells
   repair_round
   record "FIGURE timing_after_all_flavours [timing_summary]"
-}
-
-foreach net $locked {
-  $net setDoNotTouch 0
 }
 
 # Repair cells into filler gaps
