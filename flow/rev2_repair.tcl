@@ -244,23 +244,17 @@ close $removed
 record "FIGURE repair_fillers_removed [llength $::gap_removed]"
 
 # Routing of the nets that the repair changed, as in the first step
-# A resize does not mark its cell's nets for the incremental global route, which left 97 of them
-# without guides, so each net of a changed cell has one pin taken off and put back. The pins of the
-# nets that the first step held have no access points, and the global router places a pin by its
-# access point, so they are all computed again first.
+# The incremental global route left 97 nets of resized cells without guides, and still 27 with each
+# net's pin taken off and put back, so the tile is routed globally in full once and the changed nets
+# take their guides from that; route_changes clears the others. The pins of the nets that the first
+# step held have no access points, and the global router places a pin by its access point, so they
+# are all computed again first.
 if {[llength $added] + [llength $kept_resizes]} {
-  set touched [dict create]
-  foreach inst [concat $added $kept_resizes] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-      dict set touched [$net getName] 1
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
   clear_access_points
   pin_access
+  global_route -end_incremental
+  global_route
+  global_route -start_incremental
   route_changes [concat $added $kept_resizes] $::env(REV2_ROUTE) 5000 rev2_repair
 } else {
   global_route -end_incremental
