@@ -545,30 +545,53 @@ The ECO stage (``make rev2``) then works on the leakage database in two steps.
    the ungated tree of its clock, found by tracing the leaf back to the clock
    port through buffers only, and goes into its scan chain just ahead of a
    chain flop on the same leaf. The stage then routes.
-2. ``flow/rev2_repair.tcl`` extracts the routed tile and repairs it with the
-   release's margins: 20% of the slew limit, 10 ps of setup and 6 ps of hold
-   with ``scan_en`` free. Every existing cell is locked and only RVT is offered
-   at first. The lock, and then the other flavours, are lifted only where
-   misses remain. Repair cells take filler runs as the new logic did, the
-   changed nets are routed again, and the gaps are filled.
+2. ``flow/rev2_extract.tcl`` extracts the routed change in a session of its
+   own, since extraction rewrites the database's wires in memory and drops the
+   router's patches. ``flow/rev2_slews.tcl`` lists the pins over 80% of the
+   slew limit on the leakage database (with the closed database's SPEF) and on
+   the routed change. ``flow/rev2_repair.tcl`` reads the parasitics before the
+   constraints, as sign-off does, so that the port budgets count from the
+   routed clock arrivals, and repairs with the release's margins: 20% of the
+   slew limit, 10 ps of setup and 6 ps of hold with ``scan_en`` free. The slew
+   margin is kept on the nets that the change touched or made worse: the
+   leakage database already has 1,298 pins over 80% of the limit (none over
+   it), which release 1.0 signed off, and a repair over the whole tile buffered
+   223 nets that the change had not touched. Every other signal net is locked
+   for the slew repair. Existing cells keep their footprints and only RVT is
+   offered at first; the footprints, and then the other flavours, are freed
+   only where misses remain. Repair cells take filler runs as the new logic
+   did, a grown cell takes the fillers beside it or its resize is undone, the
+   changed nets are routed again in the held mode, and the gaps are filled.
 
-**Routing.** We first routed only the changed nets, with every other wire kept
-and its guides taken away, in a trial on the routed tile with the same cells
-placed (run ``rev2-route-trial``). The router brought the violations down from
-972 to 31 in six iterations and then kept 31 through iteration 10, because it
-could not move the kept wires of the new cells' neighbours. Adding the signal
-nets of every cell within 5 um of a change (8,209 nets) did not help: one kept
-wire left a rerouted pin without an access point (DRT-1231), and after the
-nets around it were given back the router stayed at 971 violations from
-iteration 5 to 15. A full reroute, as the release's timing ECO stage does it,
-routed clean but moved the clock arrivals as well as the signal wires: on the
-leakage database it left 449 endpoints under the 10 ps setup margin, the port
-paths among them, since their budgets count from the reference register's
-clock arrival (run ``rev2-eco``). The stage therefore reroutes every signal net
-from its guides and keeps the wires of the clock nets that the change leaves
-alone (``REV2_ROUTE=signals``, ``flow/rev2_route.tcl``). ``REV2_ROUTE=full`` and
-``REV2_ROUTE=incremental`` keep the other two modes. The chip top must take the
-parasitics of every signal net from the revision 2 views.
+**Routing.** The stage routes the changed nets alone and keeps every other wire
+exactly (``REV2_ROUTE=held``, the default, ``flow/rev2_route.tcl``). The
+detailed router moves the wires of regular nets that stand in its way, whatever
+their wire type, so for the route each kept net is made special, with its
+wire's segments and vias copied as special wires, which the router only
+avoids, and its own wire detached, since the router destroys the wire of every
+net when it writes its result. The changed nets get their guides from an
+incremental global route, every access point is computed afresh (the
+release's access points beside the new cells' missing ones stopped the router
+with a segmentation fault), and the router runs ten iterations. Where
+violations remain, the kept signal nets named in them and the signal nets of
+the cells within 1 um of each are given back: their copies are removed, their
+pins get access points, the global router routes them, and the detailed router
+runs again. Clock nets are never given back. After the route every kept net
+is regular again with its own wire, and the stage fails if a net with two
+pins has no wire.
+
+Three other modes stay in the scripts, with the runs that led here. Routing
+only the changed nets with the kept wires left regular stopped at 31
+violations, because the router could not move the kept wires of the new cells'
+neighbours (run ``rev2-route-trial``), and adding the nets of every cell within
+5 um of a change (``REV2_ROUTE=incremental``) stayed at 971. A full reroute
+(``REV2_ROUTE=full``) moved the clock arrivals as well as the signal wires and
+left 449 endpoints under the 10 ps setup margin, and rerouting every signal net
+with the clock wires kept (``REV2_ROUTE=signals``) still took setup from +4.78
+to -32.09 ps on paths that the leakage ECO had left near its margin (run
+``rev2-eco``), because any reroute of this tile costs about 30 ps on them. In the
+held mode only the changed and given-back nets have new wires, and the chip
+top takes their parasitics from the revision 2 views.
 
 **Frozen table and goals.** ``signoff/mlp_tile_rev2.toml`` starts its frozen
 check from the leakage database and keeps ports, pin shapes, outline and
@@ -586,7 +609,8 @@ Figure               Bound  Derivation
                             count
 ``cells_moved``      0      new cells take filler runs, and a resize that
                             would move a neighbour is undone
-``nets_rerouted``    70,474 every signal net outside the clock tree, which the
-                            signals mode gives back to the router, after the
-                            repair's new nets
+``nets_rerouted``    1,212  the 202 changed nets, two kept nets given back
+                            around the held route's violations for each of
+                            them, and three nets for each of the at most 202
+                            repair cells
 ==================== ====== ==================================================

@@ -121,6 +121,18 @@ record "FIGURE repair_nets free [dict size $free] ($changed_count changed), lock
 # place, RVT is the only flavour offered, and no existing buffer is removed. Each limit is lifted
 # only if misses remain: first the footprints, then LVT and SLVT. A dont-touch lock on the cells was
 # tried first, and repair_design stopped on it (RSZ-3006) as soon as a net's load was locked.
+# The routed wires are detached from their nets for the repair and attached again afterwards: in a
+# run without this, every kept net had lost its wire by the time the changed nets were routed, and
+# no command of the repair names wires.
+set detached [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $wire detach
+  dict set detached [$net getName] $wire
+}
+record "FIGURE repair_wires_detached [dict size $detached]"
+
 global_route -start_incremental
 set existing [dict create]
 foreach inst [$block getInsts] {
@@ -242,6 +254,28 @@ set removed [open $rev2_dir/rev2_repair_fillers_removed.txt w]
 puts $removed [join [lsort $::gap_removed] "\n"]
 close $removed
 record "FIGURE repair_fillers_removed [llength $::gap_removed]"
+
+# The wires go back on their nets. A net that the repair gave a wire of its own would be a change
+# this stage did not make, and a net that is gone takes its wire with it.
+set rewired 0
+set gone 0
+set own {}
+dict for {name wire} $detached {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    odb::dbWire_destroy $wire
+    incr gone
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    lappend own $name
+    continue
+  }
+  $wire attach $net
+  incr rewired
+}
+if {[llength $own]} { error "[llength $own] nets got wires during the repair: [lrange $own 0 9]" }
+record "FIGURE repair_wires_attached $rewired, nets gone $gone"
 
 # Routing of the nets that the repair changed, as in the first step
 # The incremental global route left 97 nets of resized cells without guides, and still 27 with each

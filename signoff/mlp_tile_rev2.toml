@@ -38,4 +38,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 70474
+max = 1212
