@@ -121,9 +121,34 @@ record "FIGURE repair_nets free [dict size $free] ($changed_count changed), lock
 # place, RVT is the only flavour offered, and no existing buffer is removed. Each limit is lifted
 # only if misses remain: first the footprints, then LVT and SLVT. A dont-touch lock on the cells was
 # tried first, and repair_design stopped on it (RSZ-3006) as soon as a net's load was locked.
+# The wires go back on their nets. A net that the repair gave a wire of its own would be a change
+# this stage did not make, and a net that is gone takes its wire with it.
+proc attach_wires {detached} {
+  set block [ord::get_db_block]
+  set rewired 0
+  set gone 0
+  set own {}
+  dict for {name wire} $detached {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      odb::dbWire_destroy $wire
+      incr gone
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      lappend own $name
+      continue
+    }
+    $wire attach $net
+    incr rewired
+  }
+  if {[llength $own]} { error "[llength $own] nets got wires during the repair: [lrange $own 0 9]" }
+  record "FIGURE repair_wires_attached $rewired, nets gone $gone"
+}
+
 # The routed wires are detached from their nets for the repair and attached again afterwards: in a
-# run without this, every kept net had lost its wire by the time the changed nets were routed, and
-# no command of the repair names wires.
+# run without this, every kept net had lost its wire by the time the changed nets were routed,
+# through the global router (below), so no command before the route may touch a kept wire.
 set detached [dict create]
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -255,43 +280,23 @@ puts $removed [join [lsort $::gap_removed] "\n"]
 close $removed
 record "FIGURE repair_fillers_removed [llength $::gap_removed]"
 
-# The wires go back on their nets. A net that the repair gave a wire of its own would be a change
-# this stage did not make, and a net that is gone takes its wire with it.
-set rewired 0
-set gone 0
-set own {}
-dict for {name wire} $detached {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    odb::dbWire_destroy $wire
-    incr gone
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    lappend own $name
-    continue
-  }
-  $wire attach $net
-  incr rewired
-}
-if {[llength $own]} { error "[llength $own] nets got wires during the repair: [lrange $own 0 9]" }
-record "FIGURE repair_wires_attached $rewired, nets gone $gone"
-
 # Routing of the nets that the repair changed, as in the first step
 # The incremental global route left 97 nets of resized cells without guides, and still 27 with each
 # net's pin taken off and put back, so the tile is routed globally in full once and the changed nets
 # take their guides from that; route_changes clears the others. The pins of the nets that the first
 # step held have no access points, and the global router places a pin by its access point, so they
-# are all computed again first.
+# are all computed again first, after the incremental global route has ended: computed inside it,
+# they made its end destroy the wire of every net. The wires go back on their nets after that.
+global_route -end_incremental
 if {[llength $added] + [llength $kept_resizes]} {
   clear_access_points
   pin_access
-  global_route -end_incremental
   global_route
+  attach_wires $detached
   global_route -start_incremental
   route_changes [concat $added $kept_resizes] $::env(REV2_ROUTE) 5000 rev2_repair
 } else {
-  global_route -end_incremental
+  attach_wires $detached
 }
 check_antennas -report_file $rev2_dir/rev2_antennas.rpt
 
