@@ -280,23 +280,88 @@ puts $removed [join [lsort $::gap_removed] "\n"]
 close $removed
 record "FIGURE repair_fillers_removed [llength $::gap_removed]"
 
-# Routing of the nets that the repair changed, as in the first step
-# The incremental global route left 97 nets of resized cells without guides, and still 27 with each
-# net's pin taken off and put back, so the tile is routed globally in full once and the changed nets
-# take their guides from that; route_changes clears the others. The pins of the nets that the first
-# step held have no access points, and the global router places a pin by its access point, so they
-# are all computed again first, after the incremental global route has ended: computed inside it,
-# they made its end destroy the wire of every net. The wires go back on their nets after that.
-global_route -end_incremental
-if {[llength $added] + [llength $kept_resizes]} {
+# Routing of the nets that the repair changed
+# The held route of the first step, in another order. The detailed router reads the design once,
+# at the first of pin_access and detailed_route in a session, and pin_access reads it again: a
+# pin_access before the nets were held left the router with every net regular and wired, and it
+# started on 36,480 violations. So the kept nets are held first; then the access points of the
+# changed nets' pins are computed (the global router places a pin by its access point, and pins of
+# nets held in the first step have none), and one full global route, which leaves special nets
+# alone, gives the changed nets their guides: the incremental global route left 97 nets of resized
+# cells without guides, and ending it after pin_access destroyed the wire of every net.
+proc route_repair_held {cells prefix} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set changed [$net getName] $net
+    }
+  }
+  set names [open $::rev2_dir/${prefix}_nets_changed.txt w]
+  puts $names [join [lsort [dict keys $changed]] "\n"]
+  close $names
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set ::route_held [dict create]
+  set ::route_held_wires [dict create]
+  set saved [dict create]
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} continue
+    $net clearGuides
+    dict set saved [$net getName] {}
+    if {[$net getWire] eq "NULL"} continue
+    incr shapes [hold_net $net]
+    dict set ::route_held [$net getName] $net
+  }
+  record "FIGURE ${prefix}_nets_changed [dict size $changed], held [dict size $::route_held] with $shapes shapes"
   clear_access_points
   pin_access
   global_route
-  attach_wires $detached
-  global_route -start_incremental
-  route_changes [concat $added $kept_resizes] $::env(REV2_ROUTE) 5000 rev2_repair
-} else {
-  attach_wires $detached
+  set unguided {}
+  dict for {name net} $changed {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} { lappend unguided $name }
+  }
+  if {[llength $unguided]} { error "[llength $unguided] changed nets have no guides: [lrange $unguided 0 9]" }
+
+  set rerouted $changed
+  for {set attempt 1} {1} {incr attempt} {
+    detailed_route -output_drc $::rev2_dir/${prefix}_drc.rpt -droute_end_iter 10 -verbose 1
+    if {$attempt >= 6} break
+    set given {}
+    foreach net [marker_nets $::rev2_dir/${prefix}_drc.rpt 1000] {
+      if {![dict exists $saved [$net getName]] || [is_clock_net $net]} continue
+      lappend given $net
+      dict set rerouted [$net getName] $net
+    }
+    if {![llength $given]} break
+    give_back $given saved held
+    record "ROUTE attempt $attempt left violations, [llength $given] kept nets named in them or near them given back to the router"
+  }
+  set released [dict size $::route_held]
+  dict for {name net} $::route_held {
+    release_net $net
+  }
+  set unwired {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { lappend unwired [$net getName] }
+  }
+  if {[llength $unwired]} { error "[llength $unwired] nets have no wire after the route: [lrange $unwired 0 9]" }
+  set report [open $::rev2_dir/${prefix}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  record "FIGURE ${prefix}_route attempts $attempt, rerouted [dict size $rerouted] nets, released $released, violations $violations"
+}
+
+global_route -end_incremental
+attach_wires $detached
+if {[llength $added] + [llength $kept_resizes]} {
+  route_repair_held [concat $added $kept_resizes] rev2_repair
 }
 check_antennas -report_file $rev2_dir/rev2_antennas.rpt
 

@@ -58,7 +58,7 @@ iteration 5 and stayed there through iteration 15, and we stopped it.
 Signals mode
 ------------
 
-The run that stands (commit ``87ec677`` for the first step) kept the wires of
+The signals-mode run (commit ``87ec677`` for the first step) kept the wires of
 the 1,426 clock nets and rerouted the other 70,162 nets from their guides. The
 first step placed 99 cells in place of 116 filler and decap cells, hung the four
 flag flops on leaves 138 and 154 of the ungated ``core_clk_regs`` tree, the
@@ -89,3 +89,83 @@ would have overlapped a neighbour and were undone. Its second route stopped on
 DRT-0206: 15 clock nets, kept without guides by the first step, had flops that
 the repair had resized. The resize of any cell on a kept clock net is now
 undone too (commit ``de68757``), and the repair step ran again.
+
+Held mode: the run that stands
+------------------------------
+
+The stage now routes the changed nets alone and keeps every other wire exactly
+(``REV2_ROUTE=held``, commits ``1392922`` to ``a389ade``). For the route, each
+kept net is made special, with its wire's segments and vias copied as special
+wires, which the detailed router only avoids. It ran in the clean clone at
+``/var/cache/mlp_tile/clean`` at 8 threads, on the leakage database of run
+``clean-1.1``.
+
+The first step placed the same 99 cells in place of 116 filler and decap
+cells, hung the eight flops on the same leaves and chains (chains of 1,317 to
+1,321 flops and 109 on ``cfg_clk``), and held 71,346 nets with 1,446,883 shapes.
+The router worked on the 202 changed nets alone, about 15 seconds an
+iteration:
+
+========= =============================================== ==========
+Attempt   Nets routed                                      Violations
+========= =============================================== ==========
+1         the 202 changed nets, iterations 0 to 9          308, 86, 73, 29, 19, 14, 13, 13, 13
+2         and 336 kept nets named in the 13 violations or  896, 78, 46, 2, 1, 1, 0
+          on a cell within 1 um, given back
+========= =============================================== ==========
+
+The step took 19.6 minutes, and 538 nets have new wires; the other 71,010 kept
+theirs, which the stage checks. Four faults of the tools were met on the way,
+each now handled in ``flow/rev2_route.tcl`` and ``flow/rev2_repair.tcl``:
+
+- The router stopped with a segmentation fault while writing access points
+  (``dbITerm::setAccessPoint``), because the database kept the release's access
+  points beside the new cells' missing ones. Every access point is cleared
+  before the first held route.
+- Nets given back with their old guides, or with guides that the global router
+  made while their pins had no access points, stopped the router on pins
+  outside their guides (DRT-0215, DRT-0218). Their pins now get access points
+  (``pin_access``) before the global router routes them.
+- The router destroys the wire of every net when it writes its result, special
+  ones too: the first held run left 538 of 71,449 nets wired, and its timing
+  (setup +47.7 ps, hold -41.7 ps) read the missing wires as none. Each held
+  net's wire is now detached for the route and attached again.
+- Ending an incremental global route after ``pin_access`` had run inside it
+  destroyed the wire of every net, and a resize did not mark its nets for the
+  incremental global route (97 nets without guides). The repair step now keeps
+  the wires detached until the global routes are done, and gives the changed
+  nets guides from one full global route.
+
+Timing of the routed change (``flow/rev2_repair.tcl``, the stage's own
+extraction at one corner, parasitics read before the constraints as sign-off
+does; read after them, the port budgets came from clock arrivals without wires
+and the encoder ports read 24 ps worse):
+
+=============================== ================= ==========================
+Figure                          Leakage database  After the held route
+=============================== ================= ==========================
+Worst setup slack at SS         +4.78 ps          -14.85 ps
+Worst hold slack                +5.26 ps          +5.25 ps
+Pins over 80% of the slew limit 1,298             1,375
+Pins over the slew limit        0                 22
+=============================== ================= ==========================
+
+The setup loss is the taps' load. The pass flops' inverted outputs feed the
+transpose write select, the release's worst path, and the new logic added
+three loads to ``u_pass_seq/pass[2]``: its net went from 3.13 to 5.41 fF, its
+clock-to-output from 76.6 to 89.1 ps, and the slew that follows through
+``u_pass_seq/_1041_`` from 252.9 to 272.6 ps, 27 ps in all to
+``u_transpose/g_buffer[1].g_row[5].g_group[3].elements[22]``. Twenty of the pins
+over the limit are inputs of new cells on the load enable of ``status_hold``
+(361 ps), one is the ``scan_en`` pin of a clock gate whose net took the new
+flops' scan enables (352.9 ps).
+
+The leakage database's own 1,298 pins over 80% of the slew limit (counted with
+``flow/rev2_slews.tcl`` on the closed database's SPEF) correct the tables above,
+which gave 0 for it. A repair with the 20% margin over the whole tile buffered
+223 nets with 311 cells, most of them untouched by the change, so the repair
+keeps the margin on the 233 nets that the change touched (202) or made worse
+(254 pins) and locks the other 69,929 for the slew repair. It added 44 cells
+and resized 24 (7 undone: they would have overlapped a neighbour), for setup
++9.98 ps and hold +6.14 ps before its own route, which rerouted 111 nets with
+71,481 held.
