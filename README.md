@@ -103,12 +103,15 @@ the notes for the chip top.
   change any output by tests/mutants/prove_equivalent.sh; for the dot-product
   unit's enable the last step of that argument is written out, not
   machine-checked (tests/mutants/README.rst).
-- Routing the revision 2 change moves the timing of the whole tile. Routing the
-  changed nets alone, or with their neighbours within 5 um, never finished
-  around the kept wires (31 and 971 violations left), so the stage reroutes
-  every signal net and keeps only the clock wires. That reroute alone took setup
-  at SS from +4.8 ps to -32.1 ps and put 252 nets over 80% of the slew limit,
-  on paths that the leakage ECO had left at its 10 ps margin (runs/rev2-eco).
+- The revision 2 stage keeps the tile's wires by making every kept net special
+  for the detailed router, a use that the router does not support: it
+  destroys those nets' wires when it writes its result, and its access points
+  and the global router's incremental mode each broke the route once. The
+  stage detaches the wires, clears the access points and checks after every
+  route that no net lost its wire (runs/rev2-eco, Held mode).
+- The revision 2 repair keeps the 20% slew margin only on the nets that the
+  change touched or made worse. The leakage database's 1,298 pins over 80% of
+  the slew limit, which release 1.0 signed off, stay as they are.
 - The Liberty views are single values for a sharp edge at each pin, interpolated
   between the seven loads of their tables, and cover the functional mode only.
   In the stand-alone shift SDC, OpenSTA leaves the registers behind clock gates
