@@ -169,3 +169,37 @@ keeps the margin on the 233 nets that the change touched (202) or made worse
 and resized 24 (7 undone: they would have overlapped a neighbour), for setup
 +9.98 ps and hold +6.14 ps before its own route, which rerouted 111 nets with
 71,481 held.
+
+The repair's route (commit ``4c6b3c5`` and after) held 71,481 nets and routed
+the 111 changed ones, with 1,389, 102, 17, 12, 12, ... 8 violations in its first
+attempt and 0 after 232 kept nets around them were given back (343 nets
+rerouted in all, 71,249 kept). The final database, netlist, DEF, SPEF and GDS
+were written at 02:56 on 23 December; the GDS took 61 s.
+
+.. image:: layout_new_cells.png
+
+*The main group of new cells (red: the 99 cells of the change and the repair's
+44) in the south-west of the tile, by the register block, with the SRAMs in
+green (``flow/layout_image.py`` with ``zoom``).*
+
+=================================== ================= ==========================
+Figure (stage's own timing)         Leakage database  Revision 2, final
+=================================== ================= ==========================
+Worst setup slack at SS             +4.78 ps          -28.76 ps
+Worst hold slack                    +5.26 ps          +6.14 ps
+Cells added (new logic + repair)    --                143 (99 + 44)
+Cells resized by the repair         --                17 kept, 7 undone
+Nets with new wires                 --                538 + 343
+Fillers and decaps taken            --                116 + 64
+=================================== ================= ==========================
+
+The worst path is the release's own: ``u_pass_seq/pass[2]`` through the
+transpose write select into
+``u_transpose/g_buffer[1].g_row[7].g_group[1].elements[3]``. Its first net
+still carries the three loads of the new logic (5.41 fF, clock-to-output
+89.0 ps), because the repair could not rebuffer it (RSZ-0075, ``makeBufferedNet
+failed``), and its last stage, a net of 16 loads that was given back to the
+router, has 35.6 ps of wire delay. The repair had estimated +9.98 ps with the
+wire load of its new nets. Not done for lack of time: tapping the pass bits
+through one buffer of their own in ``flow/rev2_logic.v``, and keeping the nets
+of paths under the margin out of the give-back.
