@@ -94,7 +94,7 @@ Held mode: the run that stands
 ------------------------------
 
 The stage now routes the changed nets alone and keeps every other wire exactly
-(``REV2_ROUTE=held``, commits ``1392922`` to ``a389ade``). For the route, each
+(``REV2_ROUTE=held``, commits ``1392922`` to ``f03359e``; the first step as built at ``ef93f6b``). For the route, each
 kept net is made special, with its wire's segments and vias copied as special
 wires, which the detailed router only avoids. It ran in the clean clone at
 ``/var/cache/mlp_tile/clean`` at 8 threads, on the leakage database of run
@@ -170,7 +170,7 @@ and resized 24 (7 undone: they would have overlapped a neighbour), for setup
 +9.98 ps and hold +6.14 ps before its own route, which rerouted 111 nets with
 71,481 held.
 
-The repair's route (commit ``4c6b3c5`` and after) held 71,481 nets and routed
+The repair's route (commit ``f03359e``) held 71,481 nets and routed
 the 111 changed ones, with 1,389, 102, 17, 12, 12, ... 8 violations in its first
 attempt and 0 after 232 kept nets around them were given back (343 nets
 rerouted in all, 71,249 kept). The final database, netlist, DEF, SPEF and GDS

@@ -30,22 +30,24 @@ revision 2 database's views.
 patches in eco/, and the patched copy passes all twelve bench runs, its
 mutants (28 of 30 and 19 of 20 in CI) and the four-state run. Its ECO stage
 places the 99 new cells in filler gaps on ungated leaves and in the scan
-chains without moving a cell, but routing the change moves the whole tile's
-timing: every mode of routing that kept the other wires failed to finish, and
-rerouting the signal nets took setup at SS from +4.8 ps to -32.1 ps on paths
-that the leakage ECO had left at its 10 ps margin. The repair with the
-release's margins brought it to -16.6 ps before its own reroute
-(runs/rev2-eco). The repair's own reroute had not finished when this session's
-work stopped, so the sign-off command has not run on a revision 2 database and
-the views have been read back on the leakage database only (run
-`views-leakage`, within 0.1 ps for setup, hold and late and early
-clock-to-output at SS, TT and FF). The misses known from the stage's own
-timing are in signoff/pending. The closed and leakage databases were rebuilt
-from a clean clone and signed off again at commit `de68757` (run `clean-1.1`:
-`SIGNOFF PASS mlp_tile` and `SIGNOFF PASS mlp_tile_leakage`, setup +4.3 and
-+4.8 ps, hold +3.2 and +5.3 ps, the project's own checks passing), with release
-1.0's figures, and their rows in runs/signoff.csv come from that run. The table
-below is release 1.0's.
+chains without moving a cell, and now routes the changed nets alone with every
+other wire kept (the held mode, runs/rev2-eco): 538 nets got new wires in the
+first step and 343 in the repair's, against 70,162 when the signal nets were
+rerouted. The repair keeps the release's margins on what the change touched or
+made worse and added 44 cells (143 in all, against a bound of 301). The final
+revision 2 database, built in the clean clone at commit `f03359e`, still
+misses setup by the stage's own timing: -28.76 ps at SS, hold +6.14 ps. The
+taps of the new logic load the pass flops on the release's worst path, the
+repair could not rebuffer that net, and a net given back to the router around
+a violation came out slower. The sign-off command's run on this database and
+the views built from it had not finished when this text was written; the
+misses known are in signoff/pending. The closed and leakage databases were
+rebuilt from a clean clone and signed off again at commit `de68757` (run
+`clean-1.1`: `SIGNOFF PASS mlp_tile` and `SIGNOFF PASS mlp_tile_leakage`,
+setup +4.3 and +4.8 ps, hold +3.2 and +5.3 ps, the project's own checks
+passing), with release 1.0's figures, and their rows in runs/signoff.csv come
+from that run. `make release` has not run for release 1.1. The table below is
+release 1.0's.
 
 **Release 1.0** is run `clean-0f9fef9`: `make signoff` from a clean clone at
 commit `0f9fef9`, whose flow was built at `a552368` with the same inputs, so
