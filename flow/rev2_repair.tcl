@@ -165,6 +165,9 @@ foreach inst [$block getInsts] {
 }
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_L *_ASAP7_75t_SL]
 
+# The setup repair swaps no pins: a swap changes a kept cell's connections without a new master,
+# so the stage did not route its nets again, and the sign-off's layout-versus-netlist check found
+# the swapped nets open and shorted to each other.
 # The lock holds for the slew repair only: the setup repair stopped on it (ODB-0372) when it moved
 # a pin of a locked net, and the timing margins are missed at a few endpoints only.
 proc repair_round {args} {
@@ -172,7 +175,7 @@ proc repair_round {args} {
   repair_design -slew_margin 20 {*}$args
   lock_nets 0
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal {*}$args
+  repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal -skip_pin_swap {*}$args
   unset_case_analysis [get_ports scan_en]
   set_input_hold_margin 15
   repair_timing -hold -hold_margin 6 -skip_buffer_removal {*}$args
