@@ -203,3 +203,28 @@ router, has 35.6 ps of wire delay. The repair had estimated +9.98 ps with the
 wire load of its new nets. Not done for lack of time: tapping the pass bits
 through one buffer of their own in ``flow/rev2_logic.v``, and keeping the nets
 of paths under the margin out of the give-back.
+
+The sign-off command (``make rev2-signoff SIGNOFF_FLAGS=--record`` in the clean
+clone at ``f03359e``, 6 threads) on this database:
+
+============== ====== ==========================================================
+Check          Result Finding
+============== ====== ==========================================================
+frozen         pass   4 of 4, with the goals on cells added, removed and moved
+                      and nets rerouted
+equiv, bench,  pass
+coverage
+slack          open   setup -28.764 ps at SS, 57 of 20,680 endpoints
+lvs            fail   16 shorts and 8 opens: inputs of kept cells that the
+                      setup repair swapped (``u_transpose/_10272_/A2``) and were
+                      not routed again; one kept clock wire of the transpose
+                      block through the new flop
+                      ``u_status_flags/gradient_flag``
+parasitics     fail   the 8 open nets, at SS, TT and FF
+electrical     fail   14 pins over the slew limit at SS; the scan enable of
+                      ``gen_unit[1]``'s clock gate at 352.9 ps at FF
+============== ====== ==========================================================
+
+The repair swaps no pins since commit ``2b37563``. The short through the new
+flop shows that the filler-gap placement must also keep clear of kept wires on
+the cells' layers, which it does not check.

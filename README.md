@@ -39,9 +39,16 @@ revision 2 database, built in the clean clone at commit `f03359e`, still
 misses setup by the stage's own timing: -28.76 ps at SS, hold +6.14 ps. The
 taps of the new logic load the pass flops on the release's worst path, the
 repair could not rebuffer that net, and a net given back to the router around
-a violation came out slower. The sign-off command's run on this database and
-the views built from it had not finished when this text was written; the
-misses known are in signoff/pending. The closed and leakage databases were
+a violation came out slower. The sign-off command's run on this database
+(run `rev2-eco`, held mode) passed frozen (ports, pins, outline, placement and
+the goals on cells added, removed and moved and nets rerouted), equivalence,
+bench, coverage, clocks, constraints and crossings, and failed setup
+(-28.76 ps), layout versus netlist (16 shorts and 8 opens: the setup repair
+swapped inputs of kept cells without rerouting them, and a kept clock wire
+runs through one new flop), parasitics of the 8 open nets and 14 slews over
+the limit. The pin swaps are turned off at commit `2b37563`, whose rebuild had
+not been signed off when this text was written; the views of revision 2 were
+not built. Every miss is in signoff/pending with its cause. The closed and leakage databases were
 rebuilt from a clean clone and signed off again at commit `de68757` (run
 `clean-1.1`: `SIGNOFF PASS mlp_tile` and `SIGNOFF PASS mlp_tile_leakage`,
 setup +4.3 and +4.8 ps, hold +3.2 and +5.3 ps, the project's own checks
