@@ -225,6 +225,11 @@ electrical     fail   14 pins over the slew limit at SS; the scan enable of
                       ``gen_unit[1]``'s clock gate at 352.9 ps at FF
 ============== ====== ==========================================================
 
-The repair swaps no pins since commit ``2b37563``. The short through the new
+The repair swaps no pins since commit ``2b37563``. Its rebuild in the clean
+clone added 49 cells and resized 25 (8 undone), but its held route did not
+converge: 7 violations after the first two attempts, then 4,369 after 228 kept
+nets were given back, 42 at the end of that attempt, and 10,887 after 640 more.
+The give-back grows with each attempt instead of settling, and the run was
+stopped in its fourth attempt; that commit has no database. The short through the new
 flop shows that the filler-gap placement must also keep clear of kept wires on
 the cells' layers, which it does not check.

@@ -46,9 +46,11 @@ bench, coverage, clocks, constraints and crossings, and failed setup
 (-28.76 ps), layout versus netlist (16 shorts and 8 opens: the setup repair
 swapped inputs of kept cells without rerouting them, and a kept clock wire
 runs through one new flop), parasitics of the 8 open nets and 14 slews over
-the limit. The pin swaps are turned off at commit `2b37563`, whose rebuild had
-not been signed off when this text was written; the views of revision 2 were
-not built. Every miss is in signoff/pending with its cause. The closed and leakage databases were
+the limit. The pin swaps are turned off at commit `2b37563`, but in that rebuild
+the repair's held route did not converge: it left 7 violations, and each
+give-back of the kept nets around them made more (4,369 after 228 nets, 42,
+then 10,887 after 640), so it was stopped and no database of that commit
+exists. The views of revision 2 were not built. Every miss is in signoff/pending with its cause. The closed and leakage databases were
 rebuilt from a clean clone and signed off again at commit `de68757` (run
 `clean-1.1`: `SIGNOFF PASS mlp_tile` and `SIGNOFF PASS mlp_tile_leakage`,
 setup +4.3 and +4.8 ps, hold +3.2 and +5.3 ps, the project's own checks
