@@ -59,8 +59,9 @@ $(REV2_BUILD)/map/rev2_logic.json: flow/rev2_logic.v flow/rev2_map.tcl
 	set -o pipefail; REV2_MAP_OUT=$(REV2_BUILD)/map yosys -c flow/rev2_map.tcl 2>&1 | tee $(REV2_BUILD)/logs/map.log
 	test -f $@
 
-$(REV2_BUILD)/rev2_route.odb: $(LEAKAGE_BUILD)/leakage.odb $(REV2_BUILD)/map/rev2_logic.json flow/rev2_edit.tcl \
-    flow/rev2_place.tcl flow/rev2_route.tcl flow/layer_adjustments.tcl $(FLOW_COMMON)
+$(REV2_BUILD)/rev2_route.odb: $(LEAKAGE_BUILD)/leakage.odb $(FLOW_BUILD)/final.spef $(REV2_BUILD)/leakage_slews.rpt \
+    $(REV2_BUILD)/map/rev2_logic.json flow/rev2_edit.tcl flow/rev2_place.tcl flow/rev2_route.tcl flow/layer_adjustments.tcl \
+    $(FLOW_COMMON)
 	mkdir -p $(REV2_BUILD)/logs
 	rm -f $@
 	set -o pipefail; $(REV2_ENV) /usr/bin/time -f 'rev2 edit and route: %e s' $(REV2_OPENROAD) flow/rev2_edit.tcl 2>&1 \

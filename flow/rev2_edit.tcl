@@ -6,10 +6,20 @@ package require json
 set rev2_dir $::env(REV2_BUILD)
 read_db $::env(LEAKAGE_BUILD)/leakage.odb
 source flow/setup.tcl
+source flow/checks.tcl
 source flow/rev2_place.tcl
 source flow/rev2_route.tcl
+source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Timing of the leakage database, on the closed database's parasitics (the leakage ECO changed no
+# wire), read before and after the constraints as in the repair step. The taps are judged on it.
+read_parasitics $::env(FLOW_BUILD)/final.spef
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_parasitics $::env(FLOW_BUILD)/final.spef
 
 # The global router records every change from here on, and routes the changed nets at the end.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -120,6 +130,32 @@ dict for {name net} $taps {
   record "TAP $name [$net getName]"
 }
 
+# Tap buffers
+# A tap adds the new logic's pins and a new branch of wire to a net of the release. Where the new
+# logic loads a tapped net with more than one pin, and the net's driver has less than 40 ps of setup
+# slack on the leakage database or one of its pins is over 80% of the slew limit there, the new
+# pins hang on a buffer of their own beside the driver. Unbuffered, the three loads on
+# u_pass_seq/pass[2] took its net from 3.13 to 5.41 fF and cost the release's worst path 27 ps.
+set tap_slack_limit 40.0
+set slew_pins [read_slews $rev2_dir/leakage_slews.rpt]
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pins [get_pins -quiet [string map {\\ {}} $name]]
+  if {[llength $pins] != 1} { error "[llength $pins] timing pins match $name" }
+  return $pins
+}
+# Each tap's driver slack and slews, before any cell is added
+set tap_slack [dict create]
+set tap_over_slew [dict create]
+dict for {key net} $taps {
+  dict set tap_over_slew $key 0
+  foreach iterm [$net getITerms] {
+    set pin [sta_pin $iterm]
+    if {[dict exists $slew_pins [get_full_name $pin]]} { dict set tap_over_slew $key 1 }
+    if {[$iterm isOutputSignal]} { dict set tap_slack $key [get_property $pin slack_max] }
+  }
+}
+
 # Mapped logic
 # Flops take the names that synthesis gives the revision 2 registers.
 set flop_names {
@@ -190,14 +226,65 @@ dict for {name cell} [dict get $module cells] {
   }
 }
 if {[dict size $flops] != 8} { error "[dict size $flops] flops in the mapped logic" }
+
+set tap_buffers {}
+set tap_master [$db findMaster BUFx2_ASAP7_75t_R]
+dict for {key net} $taps {
+  set new_loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+      lappend new_loads $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {[llength $new_loads] < 2 || $driver eq ""} continue
+  set slack [dict get $tap_slack $key]
+  set over_slew [dict get $tap_over_slew $key]
+  if {$slack >= $tap_slack_limit && !$over_slew} continue
+  set index [llength $tap_buffers]
+  set buffer [odb::dbInst_create $block $tap_master "rev2_tap_$index"]
+  set buffered [odb::dbNet_create $block "rev2_tap_net_$index"]
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lappend tap_buffers [list $buffer [$driver getInst]]
+  lappend new_cells $buffer
+  record [format "TAPBUFFER %s on %s for %d new loads: driver slack %.1f ps%s" [$buffer getName] $key \
+    [llength $new_loads] $slack [expr {$over_slew ? ", a pin over 80% of the slew limit" : ""}]]
+}
+record "FIGURE tap_buffers [llength $tap_buffers]"
 record "FIGURE cells_new [llength $new_cells] (8 flops)"
 
 # Placement next to the fan-in
 # A cell goes to the middle of the cells that it connects to outside the clock and scan nets,
 # counting placed new cells, and cells with no placed neighbour wait for the next round.
 gap_index
+set kept_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  dict set kept_wires [$net getName] [$net getWire]
+}
+record "FIGURE gap_obstacles [gap_obstacles $kept_wires] shapes on [join $::gap_obstacle_layers {, }]"
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set ::gap_skip [[$iterm getNet] getName] 1 }
+  }
+}
 set placed [dict create]
-set waiting $new_cells
+foreach item $tap_buffers {
+  lassign $item buffer driver
+  lassign [$driver getLocation] x y
+  lassign [gap_place $buffer $x $y] px py cost
+  dict set placed $buffer 1
+  record [format "PLACE %s %s at (%.3f, %.3f), %.2f um from its driver %s" [$buffer getName] \
+    [[$buffer getMaster] getName] [expr {$px / 1000.0}] [expr {$py / 1000.0}] [expr {$cost / 1000.0}] [$driver getName]]
+}
+set waiting [lmap inst $new_cells { expr {[dict exists $placed $inst] ? [continue] : $inst} }]
 while {[llength $waiting]} {
   set next {}
   foreach inst $waiting {

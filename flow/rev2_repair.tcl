@@ -54,21 +54,6 @@ record "FIGURE timing_routed [timing_summary]"
 # signal net is locked (dont-touch) for the slew repair, so that it is not buffered; its driver may
 # still be resized. A pin counts as made worse when it is over the margin on the
 # routed change and was not, or was by at least 1 ps less, on the leakage database.
-proc read_slews {file} {
-  set slews [dict create]
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
-      dict set slews $pin $slew
-    } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} [string trim $line]]} {
-      error "unparsed line in $file: $line"
-    }
-  }
-  return $slews
-}
-
 # A pin of a timing report, found in the database, whose names escape the brackets of instances
 proc report_pin_net {name} {
   set slash [string last / $name]
@@ -149,6 +134,15 @@ proc attach_wires {detached} {
 # The routed wires are detached from their nets for the repair and attached again afterwards: in a
 # run without this, every kept net had lost its wire by the time the changed nets were routed,
 # through the global router (below), so no command before the route may touch a kept wire.
+# The kept wires over the filler gaps are indexed for the placement of the repair's cells first.
+gap_index
+set kept_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  dict set kept_wires [$net getName] [$net getWire]
+}
+record "FIGURE gap_obstacles [gap_obstacles $kept_wires] shapes on [join $::gap_obstacle_layers {, }]"
+
 set detached [dict create]
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -170,8 +164,12 @@ set_dont_use [concat $dont_use_cells *_ASAP7_75t_L *_ASAP7_75t_SL]
 # the swapped nets open and shorted to each other.
 # The lock holds for the slew repair only: the setup repair stopped on it (ODB-0372) when it moved
 # a pin of a locked net, and the timing margins are missed at a few endpoints only.
+# The slew repair runs with scan_en free: held at 0, the scan enable nets had no slew in the
+# repair's timing, and the one that took the new flops' scan enables reached 352.9 ps at a clock
+# gate's SE pin in the sign-off.
 proc repair_round {args} {
   lock_nets 1
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 20 {*}$args
   lock_nets 0
   set_case_analysis 0 [get_ports scan_en]
@@ -188,8 +186,8 @@ proc misses {} {
   set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
   unset_case_analysis [get_ports scan_en]
   set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
-  set_case_analysis 0 [get_ports scan_en]
   set slews [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
   return [expr {$setup < 0.0 || $hold < 0.0 || $slews > 0}]
 }
 
@@ -260,6 +258,17 @@ foreach inst $resized {
     incr undone
     continue
   }
+  # Nor may its new shapes come under a kept wire of another net
+  set ::gap_skip [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set ::gap_skip [[$iterm getNet] getName] 1 }
+  }
+  if {[gap_penalty [gap_master_layers [$inst getMaster]] [$box xMin] [$box xMax] [$box yMin]] < 0} {
+    $inst swapMaster [[ord::get_db] findMaster $from]
+    record "RESIZE undone [$inst getName] $from, whose shapes would come under a kept wire"
+    incr undone
+    continue
+  }
   foreach filler $overlapped {
     lappend ::gap_removed [$filler getName]
     odb::dbInst_destroy $filler
@@ -272,6 +281,11 @@ record "FIGURE resizes_undone $undone"
 set removed_so_far $::gap_removed
 gap_index
 set ::gap_removed $removed_so_far
+foreach inst [concat $added $kept_resizes] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set ::gap_skip [[$iterm getNet] getName] 1 }
+  }
+}
 foreach inst $added {
   lassign [$inst getLocation] x y
   lassign [gap_place $inst $x $y] px py cost
@@ -349,15 +363,9 @@ proc route_repair_held {cells prefix} {
   dict for {name net} $::route_held {
     release_net $net
   }
-  set unwired {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { lappend unwired [$net getName] }
-  }
-  if {[llength $unwired]} { error "[llength $unwired] nets have no wire after the route: [lrange $unwired 0 9]" }
-  set report [open $::rev2_dir/${prefix}_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
+  record "FIGURE ${prefix}_held_route_violations [report_violations $::rev2_dir/${prefix}_drc.rpt]"
+  set violations [route_regular rerouted saved $prefix]
+  check_wired
   record "FIGURE ${prefix}_route attempts $attempt, rerouted [dict size $rerouted] nets, released $released, violations $violations"
 }
 

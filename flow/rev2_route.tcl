@@ -15,6 +15,22 @@
 # regular again. Where violations remain, the kept signal nets named in them or with a pin within
 # 1 um are given back to the router, and it routes again; clock nets stay held.
 
+# Pins over a slew limit, as report_check_types -max_slew -violators lists them: pin and slew
+proc read_slews {file} {
+  set slews [dict create]
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+      dict set slews $pin $slew
+    } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} [string trim $line]]} {
+      error "unparsed line in $file: $line"
+    }
+  }
+  return $slews
+}
+
 # A clock net feeds or drives a clock pin: those of the flops, clock gates and SRAMs
 proc is_clock_net {net} {
   if {[$net getSigType] eq "CLOCK"} { return 1 }
@@ -190,20 +206,88 @@ proc route_changes {cells mode window prefix} {
       release_net $net
     }
     record "FIGURE ${prefix}_nets_released $released"
-    set unwired {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        lappend unwired [$net getName]
-      }
-    }
-    if {[llength $unwired]} { error "[llength $unwired] nets have no wire after the route: [lrange $unwired 0 9]" }
+    record "FIGURE ${prefix}_held_route_violations [report_violations $::rev2_dir/${prefix}_drc.rpt]"
+    route_regular rerouted saved $prefix
+    check_wired
   }
   record "FIGURE ${prefix}_route_attempts $attempt, rerouted [dict size $rerouted] nets"
-  set report [open $::rev2_dir/${prefix}_drc.rpt]
+  set drc [expr {$mode eq "held" ? "${prefix}_regular_drc.rpt" : "${prefix}_drc.rpt"}]
+  record "FIGURE ${prefix}_route_violations [report_violations $::rev2_dir/$drc]"
+}
+
+proc report_violations {file} {
+  set report [open $file]
   set violations [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
-  record "FIGURE ${prefix}_route_violations $violations"
+  return $violations
+}
+
+# The stage fails if a net with two pins or more is left without a wire
+proc check_wired {} {
+  set unwired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unwired [$net getName]
+    }
+  }
+  if {[llength $unwired]} { error "[llength $unwired] nets have no wire after the route: [lrange $unwired 0 9]" }
+}
+
+# The held route's result under every rule
+# The detailed router applies only part of its rules against special wires. The held route of the
+# first step ended with no violation by its own report, but the router's check with every net
+# regular (drt::check_drc) found 354 over the tile: corner spacing, end-of-line keep-out and
+# spacing, metal spacing and shorts, which the sign-off's layout checks found too. Once every net
+# is regular again, the rerouted nets, which alone have guides, are routed once more, so that the
+# router judges them against the kept wires under every rule; it leaves the kept nets, which have
+# none. Where violations remain, the kept signal nets named in them or with a cell within 1 um are
+# given back: every other kept net is held for one global route, which gives them guides, and the
+# rerouted nets are routed again, at most three times in all.
+proc route_regular {rerouted_name saved_name prefix} {
+  upvar $rerouted_name rerouted
+  upvar $saved_name saved
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    dict for {name net} $rerouted {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    clear_access_points
+    pin_access
+    detailed_route -output_drc $::rev2_dir/${prefix}_regular_drc.rpt -droute_end_iter 20 -verbose 1
+    set violations [report_violations $::rev2_dir/${prefix}_regular_drc.rpt]
+    record "ROUTE regular round $round: [dict size $rerouted] nets routed with every net regular, $violations violations"
+    if {!$violations || $round >= 3} break
+    set given {}
+    foreach net [marker_nets $::rev2_dir/${prefix}_regular_drc.rpt 1000] {
+      if {![dict exists $saved [$net getName]] || [is_clock_net $net]} continue
+      lappend given $net
+    }
+    if {![llength $given]} break
+    foreach net $given {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      dict set rerouted [$net getName] $net
+      dict unset saved [$net getName]
+    }
+    set ::route_held [dict create]
+    set ::route_held_wires [dict create]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
+      if {[$net getWire] eq "NULL"} continue
+      hold_net $net
+      dict set ::route_held [$net getName] $net
+    }
+    clear_access_points
+    pin_access
+    global_route
+    dict for {name net} $::route_held {
+      release_net $net
+    }
+    record "ROUTE regular round $round left violations, [llength $given] kept nets named in them or near them given back to the router"
+  }
+  return $violations
 }
 
 # A kept net's wire, copied as special wires: its segments as boxes on their layers and its vias at
