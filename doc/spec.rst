@@ -539,9 +539,17 @@ The ECO stage (``make rev2``) then works on the leakage database in two steps.
    ``status_shadow[57]`` (checked to be the multiplexers that synthesis made),
    the register port's buffered inputs and the shadow flops of the batch count.
    The old data input of each changed ``cfg_rdata`` bit becomes an input of the
-   new logic. Each new cell takes the nearest run of abutting filler or decap
-   cells, near the middle of the cells that it connects to, and no other cell
-   moves (``flow/rev2_place.tcl``). Each new flop hangs on the nearest leaf of
+   new logic. Where the new logic loads a tapped net with two pins or more and
+   the net's driver has less than 40 ps of setup slack on the leakage database
+   (or a pin of the net is over 80% of the slew limit there), the new pins hang
+   on a buffer of their own beside the driver: unbuffered, the three loads on
+   ``u_pass_seq/pass[2]`` cost the release's worst path 27 ps. Each new cell
+   takes the nearest run of abutting filler or decap cells, near the middle of
+   the cells that it connects to, and no other cell moves
+   (``flow/rev2_place.tcl``). A run is taken only where no kept wire on M1, or
+   on M2 for a cell with M2 shapes of its own, comes within 20 nm of the cell,
+   and each kept M2 wire over the cell adds 0.4 um to its distance: a kept clock
+   wire ran through a new flop whose gap had been chosen without looking. Each new flop hangs on the nearest leaf of
    the ungated tree of its clock, found by tracing the leaf back to the clock
    port through buffers only, and goes into its scan chain just ahead of a
    chain flop on the same leaf. The stage then routes.
@@ -557,7 +565,9 @@ The ECO stage (``make rev2``) then works on the leakage database in two steps.
    leakage database already has 1,298 pins over 80% of the limit (none over
    it), which release 1.0 signed off, and a repair over the whole tile buffered
    223 nets that the change had not touched. Every other signal net is locked
-   for the slew repair. Existing cells keep their footprints and only RVT is
+   for the slew repair, which runs with ``scan_en`` free: held at 0, the scan
+   enable net that took the new flops' scan enables had no slew in the
+   repair's timing and reached 352.9 ps at a clock gate in the sign-off. Existing cells keep their footprints and only RVT is
    offered at first; the footprints, and then the other flavours, are freed
    only where misses remain. Repair cells take filler runs as the new logic
    did, a grown cell takes the fillers beside it or its resize is undone, the
@@ -577,8 +587,20 @@ violations remain, the kept signal nets named in them and the signal nets of
 the cells within 1 um of each are given back: their copies are removed, their
 pins get access points, the global router routes them, and the detailed router
 runs again. Clock nets are never given back. After the route every kept net
-is regular again with its own wire, and the stage fails if a net with two
-pins has no wire.
+is regular again with its own wire.
+
+The detailed router does not apply all its rules against special wires: the
+held route ended with no violation by its own report, but the router's own
+check with every net regular (``drt::check_drc``) found 354 markers on its
+result against 255 on the leakage database over the same area, and the
+sign-off's layout checks found corner spacing, end-of-line and short
+violations. So once every net is regular again, the rerouted nets, which alone
+have guides, are routed once more against the kept wires under every rule; the
+router leaves the kept nets, which have none. Where violations remain, the kept
+signal nets named in them or with a cell within 1 um are given back (every
+other kept net is held for one global route, which gives them guides) and the
+rerouted nets are routed again, at most three times. The stage fails if a net
+with two pins has no wire.
 
 Three other modes stay in the scripts, with the runs that led here. Routing
 only the changed nets with the kept wires left regular stopped at 31
@@ -603,14 +625,15 @@ folder instead. The goals on the check's figures are derived from the change:
 ==================== ====== ==================================================
 Figure               Bound  Derivation
 ==================== ====== ==================================================
-``cells_added``      301    the 99 mapped cells, and at most one repair cell
-                            for each of the 202 nets that the change touches
+``cells_added``      319    the 99 mapped cells and 5 tap buffers, and at
+                            most one repair cell for each of the 215 nets that
+                            the change touches
 ``cells_removed``    0      the change removes no logic, and fillers do not
                             count
 ``cells_moved``      0      new cells take filler runs, and a resize that
                             would move a neighbour is undone
-``nets_rerouted``    1,212  the 202 changed nets, two kept nets given back
-                            around the held route's violations for each of
-                            them, and three nets for each of the at most 202
-                            repair cells
+``nets_rerouted``    1,290  the 215 changed nets, two kept nets given back
+                            around the route's violations for each of them,
+                            and three nets for each of the at most 215 repair
+                            cells
 ==================== ====== ==================================================

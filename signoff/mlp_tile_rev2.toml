@@ -26,7 +26,7 @@ keep = ["ports", "pins", "outline", "placement"]
 # Bounds derived from the change in the specification (Revision 2, Frozen table)
 [[goal]]
 figure = "cells_added"
-max = 301
+max = 319
 
 [[goal]]
 figure = "cells_removed"
@@ -38,4 +38,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1212
+max = 1290
