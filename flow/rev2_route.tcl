@@ -243,7 +243,8 @@ proc check_wired {} {
 # router judges them against the kept wires under every rule; it leaves the kept nets, which have
 # none. Where violations remain, the kept signal nets named in them or with a cell within 1 um are
 # given back: every other kept net is held for one global route, which gives them guides, and the
-# rerouted nets are routed again, at most three times in all.
+# rerouted nets are routed again, at most three times in all. Each round runs ten iterations: the
+# repair's first round was at 4 violations from its eighth to its twentieth.
 proc route_regular {rerouted_name saved_name prefix} {
   upvar $rerouted_name rerouted
   upvar $saved_name saved
@@ -255,7 +256,7 @@ proc route_regular {rerouted_name saved_name prefix} {
     }
     clear_access_points
     pin_access
-    detailed_route -output_drc $::rev2_dir/${prefix}_regular_drc.rpt -droute_end_iter 20 -verbose 1
+    detailed_route -output_drc $::rev2_dir/${prefix}_regular_drc.rpt -droute_end_iter 10 -verbose 1
     set violations [report_violations $::rev2_dir/${prefix}_regular_drc.rpt]
     record "ROUTE regular round $round: [dict size $rerouted] nets routed with every net regular, $violations violations"
     if {!$violations || $round >= 3} break

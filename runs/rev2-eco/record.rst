@@ -90,7 +90,7 @@ DRT-0206: 15 clock nets, kept without guides by the first step, had flops that
 the repair had resized. The resize of any cell on a kept clock net is now
 undone too (commit ``de68757``), and the repair step ran again.
 
-Held mode: the run that stands
+Held mode (commit ``f03359e``)
 ------------------------------
 
 The stage now routes the changed nets alone and keeps every other wire exactly

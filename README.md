@@ -120,6 +120,14 @@ the notes for the chip top.
   and the global router's incremental mode each broke the route once. The
   stage detaches the wires, clears the access points and checks after every
   route that no net lost its wire (runs/rev2-eco, Held mode).
+- The revision 2 stage's own timing reads its SPEF without the pins of the four
+  new flops named ``u_status_flags/...``: OpenROAD's SPEF reader reports each of
+  their pins not found (STA-1648 and STA-1650, 624 warnings in the repair log),
+  while it finds the other four new flops, whose names start with a module of
+  the release (``u_cfg_regs``). Their clock leaves, scan enables and data nets
+  are therefore timed in the repair without those pins' parasitics. The
+  sign-off reads the netlist and annotates them; the cause in the reader was not
+  looked into further.
 - The revision 2 repair keeps the 20% slew margin only on the nets that the
   change touched or made worse. The leakage database's 1,298 pins over 80% of
   the slew limit, which release 1.0 signed off, stay as they are.
