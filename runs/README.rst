@@ -27,6 +27,7 @@ rev2-route-trial   route (stop) not read not read not read 0          31        
 rev2-eco           ECO repair   -0.017   not read +0.006   0          0         not read      rev2-eco/record.rst
 clean-1.1          sign-off     +0.004   0.000    +0.003   0          0         29,688        clean-1.1/record.rst
 rev2-held          ECO final    -0.029   not read +0.006   0          0         not read      rev2-eco/record.rst
+rev2-regular       ECO final    -0.003   not read +0.006   0          1         not read      rev2-eco/record.rst
 ================== ============ ======== ======== ======== ========== ========= ============= ==========================
 
 ``reset-to-pin`` was the placement of the same RTL before each port got its own

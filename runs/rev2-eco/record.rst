@@ -233,3 +233,98 @@ The give-back grows with each attempt instead of settling, and the run was
 stopped in its fourth attempt; that commit has no database. The short through the new
 flop shows that the filler-gap placement must also keep clear of kept wires on
 the cells' layers, which it does not check.
+
+Held route with a regular second route: the run that stands
+-----------------------------------------------------------
+
+The held route was blind to part of the router's rules. Its first step's
+database of commit ``f03359e`` ended with no violation by the router's report,
+but ``drt::check_drc`` over the area of the rerouted nets, with every net
+regular again, found 354 markers on it against 255 on the leakage database
+over the same box (corner spacing, end-of-line keep-out and spacing, metal
+spacing and shorts), and the sign-off's routing and DRC checks of the final
+database found 489 and 148. The check's own markers on the leakage database,
+which the sign-off passes, come from its default routing grid; the comparison
+below counts the markers that the leakage database does not have.
+
+Four fixes went into commit ``7002f68``, judged at the first step, whose
+database was checked before the repair ran:
+
+- After the held route, the rerouted nets, which alone have guides, are routed
+  once more with every net regular, so that the router judges them under every
+  rule and leaves the kept nets, which have no guides. Kept nets in the
+  violations that remain are given back, at most three rounds.
+- A new cell takes no filler gap where a kept wire on M1, or on M2 for a cell
+  with M2 shapes (the scan flops), comes within 20 nm of it, and a kept M2 wire
+  over the cell adds 0.4 um to its cost. The flops moved 7 to 25 um from the
+  middle of their fan-in.
+- Taps with two new loads or more, whose driver has less than 40 ps of setup
+  slack on the leakage database or a pin over 80% of the slew limit, hang on
+  a buffer of their own beside the driver: five buffers, on the three pass
+  bits (13.5, 20.5 and 25.2 ps), the unit-0 ``result_valid`` (26.0 ps) and bit
+  23 of unit 1's result (17.7 ps).
+- The slew repair runs with ``scan_en`` free.
+
+First step (clean clone, 8 threads, 2,031 s): 104 cells (99 mapped and 5 tap
+buffers) in place of 124 fillers and decaps; the eight flops on ungated leaves
+141 to 152 of ``core_clk_regs`` and on ``clknet_3_3__leaf_cfg_clk``, with chains
+of 1,318, 1,322, 1,319, 1,317, 1,318, 1,318, 1,318 and 109 flops; 215 changed
+nets, 71,338 nets held with 1,445,810 shapes.
+
+========= ================================================ =====================================
+Route     Nets routed                                      Violations by iteration
+========= ================================================ =====================================
+held 1    the 215 changed nets                             335, 39, 23, 3, 3, 3, 3
+held 2    and 97 kept nets given back                      872, 160, 72, 17, 13, 10, 10, 0
+regular 1 the 312 rerouted nets, every net regular         1,736, 144, 41, 14, 13, 13, 0
+========= ================================================ =====================================
+
+``drt::check_drc`` on the routed change gave 258 markers over the box, 4 of them
+not on the leakage database (corner spacing on M2 and M3 between transpose
+nets). Timing of the routed change by the stage's own extraction: setup +3.86 ps
+at SS (the leakage database +4.78 ps; the held run of ``f03359e`` -14.85 ps),
+hold +5.26 ps, 1,379 pins over 80% of the slew limit (1,298).
+
+Repair (commit ``a8868eb``, whose only change to the route is ten iterations for
+each regular round instead of twenty; the first step's regular round had ended
+clean at its seventh, so its database was kept): a first repair run of commit
+``d3cf94c`` was killed by the kernel for memory while two sign-off runs shared
+the machine, and was run again alone. The footprint-held round took setup to
++10.03 ps and hold to +6.14 ps with 58 cells added and 13 resized, of which 6
+were undone (5 would overlap a neighbour, 1 would come under a kept wire).
+Its route held 71,495 nets for the 116 changed ones (1,404 to 6 violations in
+ten iterations), gave back 243 kept nets (3,152 to 0), then routed with every
+net regular: 359 nets (5,051 to 4), 419 after 60 more were given back (6,002
+to 1) and 468 after 49 more (6,898 to 1). The last violation, an M2 short
+between ``u_transpose/_06609_`` and ``u_transpose/_07292_``, stays in the
+database. Final timing by the stage's own extraction: setup -2.52 ps at SS,
+hold +6.14 ps. ``drt::check_drc`` over the box gave 255 markers, 12 of them not
+on the leakage database.
+
+.. image:: layout_new_cells.png
+
+*The main group of new cells of this run (red: the 104 cells of the change and
+the repair's 58) by the register block, SRAMs in green
+(``flow/layout_image.py`` with ``zoom``).*
+
+The sign-off command on this database (``make rev2-signoff
+SIGNOFF_FLAGS=--record`` in the clean clone at ``a8868eb``, 6 threads), as far
+as it had reported when this record was written:
+
+============== ====== ==========================================================
+Check          Result Finding
+============== ====== ==========================================================
+frozen         pass   4 of 4, with the goals
+design, bench, pass
+coverage,
+equiv, rtl,
+gatesim
+electrical,    pass   for their items; they failed only because the pending
+parasitics            rows of the last run no longer matched (rows removed)
+slack          open   setup -2.521 ps at SS, 2 of 20,680 endpoints,
+                      ``u_enc_feat_port/output_valid`` to
+                      ``u_transpose/g_buffer[1].g_row[7].g_group[1].elements[3]``
+lvs, routing   fail   1 short on M2 at (137.241, 22.725) um, the route's last
+                      violation; no opens
+drc, mutants   --     not finished when this record was written
+============== ====== ==========================================================

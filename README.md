@@ -29,28 +29,26 @@ revision 2 database's views.
 **Release 1.1 is not signed off.** Revision 2's RTL, model, bench and cases are
 patches in eco/, and the patched copy passes all twelve bench runs, its
 mutants (28 of 30 and 19 of 20 in CI) and the four-state run. Its ECO stage
-places the 99 new cells in filler gaps on ungated leaves and in the scan
-chains without moving a cell, and now routes the changed nets alone with every
-other wire kept (the held mode, runs/rev2-eco): 538 nets got new wires in the
-first step and 343 in the repair's, against 70,162 when the signal nets were
-rerouted. The repair keeps the release's margins on what the change touched or
-made worse and added 44 cells (143 in all, against a bound of 301). The final
-revision 2 database, built in the clean clone at commit `f03359e`, still
-misses setup by the stage's own timing: -28.76 ps at SS, hold +6.14 ps. The
-taps of the new logic load the pass flops on the release's worst path, the
-repair could not rebuffer that net, and a net given back to the router around
-a violation came out slower. The sign-off command's run on this database
-(run `rev2-eco`, held mode) passed frozen (ports, pins, outline, placement and
-the goals on cells added, removed and moved and nets rerouted), equivalence,
-bench, coverage, clocks, constraints and crossings, and failed setup
-(-28.76 ps), layout versus netlist (16 shorts and 8 opens: the setup repair
-swapped inputs of kept cells without rerouting them, and a kept clock wire
-runs through one new flop), parasitics of the 8 open nets and 14 slews over
-the limit. The pin swaps are turned off at commit `2b37563`, but in that rebuild
-the repair's held route did not converge: it left 7 violations, and each
-give-back of the kept nets around them made more (4,369 after 228 nets, 42,
-then 10,887 after 640), so it was stopped and no database of that commit
-exists. The views of revision 2 were not built. Every miss is in signoff/pending with its cause. The closed and leakage databases were
+places 104 new cells (99 mapped and 5 tap buffers) in filler gaps clear of the
+kept wires, on ungated leaves and in the scan chains without moving a cell, and
+routes the changed nets alone with every other wire kept: first with every
+kept net special (held), then once more with every net regular, since the
+router applies only part of its rules against special wires (runs/rev2-eco).
+The first step rerouted 312 nets and left setup at +3.86 ps by the stage's own
+timing; the repair added 58 cells and kept 7 of 13 resizes, and its route
+rerouted 468 nets in three regular rounds, the last leaving one M2 short. The
+final database's own timing is setup -2.52 ps at SS and hold +6.14 ps. The
+sign-off command's run on it (run `rev2-regular`, clean clone at commit
+`a8868eb`, `--record`, still running when these lines were written) had
+passed frozen (with the goals on cells added, removed and moved and nets
+rerouted), design, bench, coverage, equivalence, gate-level simulation, rtl,
+crossings, clocks, constraints, power, IR drop, placement and the electrical
+and parasitics items, and had failed setup (-2.521 ps, 2 endpoints), and
+layout versus netlist and routing on that one short; the DRC and mutants
+checks had not finished. The views of revision 2 were being built at the same
+time and are not reported here. The release run (`make signoff` at one
+commit for all three configurations) and `make release` have not run for
+release 1.1. Every miss is in signoff/pending with its cause. The closed and leakage databases were
 rebuilt from a clean clone and signed off again at commit `de68757` (run
 `clean-1.1`: `SIGNOFF PASS mlp_tile` and `SIGNOFF PASS mlp_tile_leakage`,
 setup +4.3 and +4.8 ps, hold +3.2 and +5.3 ps, the project's own checks
