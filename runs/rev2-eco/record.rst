@@ -308,23 +308,28 @@ the repair's 58) by the register block, SRAMs in green
 (``flow/layout_image.py`` with ``zoom``).*
 
 The sign-off command on this database (``make rev2-signoff
-SIGNOFF_FLAGS=--record`` in the clean clone at ``a8868eb``, 6 threads), as far
-as it had reported when this record was written:
+SIGNOFF_FLAGS=--record`` in the clean clone at ``a8868eb``, 6 threads) gave
+``SIGNOFF FAIL mlp_tile_rev2`` with 23 checks passed:
 
 ============== ====== ==========================================================
 Check          Result Finding
 ============== ====== ==========================================================
-frozen         pass   4 of 4, with the goals
+frozen, goals  pass   4 of 4, and 8 of 8 goals
 design, bench, pass
 coverage,
+mutants,
 equiv, rtl,
-gatesim
-electrical,    pass   for their items; they failed only because the pending
-parasitics            rows of the last run no longer matched (rows removed)
+gatesim, drc
+electrical,    fail   their items passed; the pending rows of the last run no
+parasitics            longer matched, and are removed
 slack          open   setup -2.521 ps at SS, 2 of 20,680 endpoints,
                       ``u_enc_feat_port/output_valid`` to
                       ``u_transpose/g_buffer[1].g_row[7].g_group[1].elements[3]``
 lvs, routing   fail   1 short on M2 at (137.241, 22.725) um, the route's last
                       violation; no opens
-drc, mutants   --     not finished when this record was written
 ============== ====== ==========================================================
+
+The scan shift of the netlist (all eight chains, no error), the four-state run
+and ``make measure`` passed. ``make views views-check`` on the same database
+built the revision 2 views and read them back at SS, TT and FF (late and early
+Liberty, 68 ports compared at each corner, none failed) and both modes' SDC.

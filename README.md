@@ -37,16 +37,19 @@ router applies only part of its rules against special wires (runs/rev2-eco).
 The first step rerouted 312 nets and left setup at +3.86 ps by the stage's own
 timing; the repair added 58 cells and kept 7 of 13 resizes, and its route
 rerouted 468 nets in three regular rounds, the last leaving one M2 short. The
-final database's own timing is setup -2.52 ps at SS and hold +6.14 ps. The
-sign-off command's run on it (run `rev2-regular`, clean clone at commit
-`a8868eb`, `--record`, still running when these lines were written) had
-passed frozen (with the goals on cells added, removed and moved and nets
-rerouted), design, bench, coverage, equivalence, gate-level simulation, rtl,
-crossings, clocks, constraints, power, IR drop, placement and the electrical
-and parasitics items, and had failed setup (-2.521 ps, 2 endpoints), and
-layout versus netlist and routing on that one short; the DRC and mutants
-checks had not finished. The views of revision 2 were being built at the same
-time and are not reported here. The release run (`make signoff` at one
+final database's own timing is setup -2.52 ps at SS and hold +6.14 ps. The sign-off command's run on it (run `rev2-regular`, clean clone at commit
+`a8868eb`, `--record`) gave `SIGNOFF FAIL mlp_tile_rev2`: 23 checks passed,
+among them frozen (with the goals on cells added, removed and moved and nets
+rerouted), design, bench, coverage, mutants, equivalence, gate-level
+simulation, rtl, DRC, crossings, clocks, constraints, power and IR drop; setup
+is open at -2.521 ps (2 endpoints), layout versus netlist and routing fail on
+that one short, and electrical and parasitics failed only on their pending
+rows of the last run, which no longer matched and are removed. The scan shift
+of its netlist, the four-state run and `make measure` passed. The revision 2
+views (`make views views-check`, same clone and database) were built and read
+back at SS, TT and FF, late and early, and both modes' SDC: 68 ports compared
+at each corner, none failed. Its `--record` row in runs/signoff.csv is not
+committed, since it is the row of a failing database. The release run (`make signoff` at one
 commit for all three configurations) and `make release` have not run for
 release 1.1. Every miss is in signoff/pending with its cause. The closed and leakage databases were
 rebuilt from a clean clone and signed off again at commit `de68757` (run
