@@ -48,9 +48,10 @@ REV2_ROUTE ?= held
 REV2_ENV = REV2_BUILD=$(REV2_BUILD) REV2_ROUTE=$(REV2_ROUTE) REV2_MAP_OUT=$(REV2_BUILD)/map \
   LEAKAGE_BUILD=$(LEAKAGE_BUILD) FLOW_BUILD=$(FLOW_BUILD)
 
-.PHONY: rev2 rev2-gds rev2-route
+.PHONY: rev2 rev2-gds rev2-route rev2-repair
 rev2: $(REV2_BUILD)/rev2.odb
 rev2-route: $(REV2_BUILD)/rev2_route.odb
+rev2-repair: $(REV2_BUILD)/rev2_repair.odb
 rev2-gds: $(REV2_BUILD)/rev2.gds
 
 $(REV2_BUILD)/map/rev2_logic.json: flow/rev2_logic.v flow/rev2_map.tcl
@@ -88,12 +89,20 @@ $(REV2_BUILD)/rev2_route_slews.rpt: $(REV2_BUILD)/rev2_route.spef flow/rev2_slew
 	  $(REV2_OPENROAD) flow/rev2_slews.tcl 2>&1 | tee $(REV2_BUILD)/logs/rev2_route_slews.log
 	test -f $@
 
-$(REV2_BUILD)/rev2.odb: $(REV2_BUILD)/rev2_route.odb $(REV2_BUILD)/rev2_route.spef $(REV2_BUILD)/leakage_slews.rpt \
+$(REV2_BUILD)/rev2_repair.odb: $(REV2_BUILD)/rev2_route.odb $(REV2_BUILD)/rev2_route.spef $(REV2_BUILD)/leakage_slews.rpt \
     $(REV2_BUILD)/rev2_route_slews.rpt flow/rev2_repair.tcl flow/rev2_place.tcl flow/rev2_route.tcl flow/clock_report.tcl \
     flow/layer_adjustments.tcl $(FLOW_COMMON)
 	rm -f $@
 	set -o pipefail; $(REV2_ENV) /usr/bin/time -f 'rev2 repair: %e s' $(REV2_OPENROAD) flow/rev2_repair.tcl 2>&1 \
 	  | tee $(REV2_BUILD)/logs/rev2_repair.log
+	test -f $@
+
+# Third step: the route's last violations and the last setup misses, fixed on the repaired database
+$(REV2_BUILD)/rev2.odb: $(REV2_BUILD)/rev2_repair.odb flow/rev2_fix.tcl flow/rev2_route.tcl flow/clock_report.tcl \
+    flow/layer_adjustments.tcl $(FLOW_COMMON)
+	rm -f $@
+	set -o pipefail; $(REV2_ENV) /usr/bin/time -f 'rev2 fix: %e s' $(REV2_OPENROAD) flow/rev2_fix.tcl 2>&1 \
+	  | tee $(REV2_BUILD)/logs/rev2_fix.log
 	test -f $@
 
 # The platform's stream-out step runs in a work folder of the ECO's own, as for the leakage ECO

@@ -1,5 +1,5 @@
 # Revision 2 ECO, second step: repair on the extracted parasitics of the routed change with the
-# release's margins, new cells in filler gaps, routing of the changed nets, fill and hand-off files
+# release's margins, new cells in filler gaps, routing of the changed nets and fill
 
 set rev2_dir $::env(REV2_BUILD)
 read_db $rev2_dir/rev2_route.odb
@@ -374,7 +374,7 @@ attach_wires $detached
 if {[llength $added] + [llength $kept_resizes]} {
   route_repair_held [concat $added $kept_resizes] rev2_repair
 }
-check_antennas -report_file $rev2_dir/rev2_antennas.rpt
+check_antennas -report_file $rev2_dir/rev2_repair_antennas.rpt
 
 # Fill, as in the final stage
 set fill_masters {}
@@ -387,15 +387,14 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 check_supplies
-write_db $rev2_dir/rev2.odb
-write_verilog $rev2_dir/rev2.v -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_R]
-write_def $rev2_dir/rev2.def
+write_db $rev2_dir/rev2_repair.odb
 
-# Timing on the extracted parasitics of the ECO database
+# Timing on the extracted parasitics of the repaired database; the third step (flow/rev2_fix.tcl)
+# fixes what the route and the repair left and writes the hand-off files
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $rev2_dir/rev2.spef
-read_parasitics $rev2_dir/rev2.spef
+write_spef $rev2_dir/rev2_repair.spef
+read_parasitics $rev2_dir/rev2_repair.spef
 report_stage_timing
 report_check_types -max_slew -max_capacitance -violators
 report_clock_arrivals
