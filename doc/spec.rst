@@ -530,7 +530,7 @@ one or the carry out of exponent 254 with the upper eight mantissa bits set,
 since the activation stage only rounds there. The equivalence check proves the
 mapped logic equal to the synthesized revision 2 RTL.
 
-The ECO stage (``make rev2``) then works on the leakage database in two steps.
+The ECO stage (``make rev2``) then works on the leakage database in three steps.
 
 1. ``flow/rev2_edit.tcl`` finds every tapped net by query: the result and
    ``result_valid`` flops of the dot-product units, the pass flops, the
@@ -572,6 +572,20 @@ The ECO stage (``make rev2``) then works on the leakage database in two steps.
    only where misses remain. Repair cells take filler runs as the new logic
    did, a grown cell takes the fillers beside it or its resize is undone, the
    changed nets are routed again in the held mode, and the gaps are filled.
+3. ``flow/rev2_fix.tcl`` fixes what the repair left on the routed and filled
+   database, with no cell added or moved. Where the repair's last route round
+   left violations, their nets and every signal net with a wire within 1 um of
+   a marker are given back (every other net held for one global route, which
+   gives them guides) and routed with every net regular, for twenty
+   iterations; each further round widens the window by 1 um, for at most
+   three rounds. Then cells on the worst setup path go one Vt faster (RVT to
+   LVT, LVT to SLVT), the cell with the largest estimated gain first, until
+   every endpoint has 5 ps at SS, TT and FF, the leakage database's own worst
+   figure (+4.8 ps), for at most 40 swaps. A Vt twin has the outline, pins and
+   pin shapes of the cell that it replaces and differs only in the implant
+   layers, so a swap changes no wire. A swap that takes the worst hold slack,
+   with ``scan_en`` held or free, below 6 ps or below its figure before the
+   swaps is undone. The step writes the database, netlist, DEF and SPEF.
 
 **Routing.** The stage routes the changed nets alone and keeps every other wire
 exactly (``REV2_ROUTE=held``, the default, ``flow/rev2_route.tcl``). The

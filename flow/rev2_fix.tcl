@@ -1,11 +1,12 @@
 # Revision 2 ECO, third step: the last violations of the repaired database, fixed on the routed
 # and filled database with no cell added or moved
 #
-# Routing: the repair's last route may leave violations (run rev2-regular left one M2 short between
-# two kept nets that it had given back, in a crowded part of the transpose block with no cell of the
-# change near it). Their nets, and every signal net with a wire within a window of each marker, go
-# back to the router with every other net held, as in the repair's route, and are routed with every
-# net regular. Each round widens the window by 1 um, for at most three rounds.
+# Routing: the repair's last route may leave violations. In run rev2-regular it left one M2 short:
+# a net that the repair had given back was routed on the track of a kept net's unchanged wire, in a
+# crowded part of the transpose block, and stayed there through two more regular rounds. The nets
+# that the markers name are routed alone first, with every other net held, and the router's own
+# check then judges their wires with every net regular. Where that fails, every signal net with a
+# wire within a window of each marker goes back to the router and is routed with every net regular.
 #
 # Setup: Vt twins have the outline, pins and pin shapes of the cell that they replace, and differ
 # only in the implant layers of their obstructions, so a swap changes no wire. Cells on the worst
@@ -38,7 +39,7 @@ proc record {line} {
 set setup_target 5.0
 set hold_floor 6.0
 set swap_limit 40
-set route_rounds 3
+set route_rounds 2
 
 # Routing
 # The boxes of a detailed-route report's violations, in database units
@@ -134,15 +135,103 @@ proc route_given {given drc} {
   return [report_violations $drc]
 }
 
+# The given nets routed alone, with every other net held as in the first step's held route, for
+# twenty iterations
+proc route_given_held {given drc} {
+  dict for {name net} $given {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set ::route_held [dict create]
+  set ::route_held_wires [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    $net clearGuides
+    if {[dict exists $given [$net getName]] || [$net getWire] eq "NULL"} continue
+    hold_net $net
+    dict set ::route_held [$net getName] $net
+  }
+  record "ROUTE [dict size $given] nets given to the router alone, [dict size $::route_held] held"
+  clear_access_points
+  pin_access
+  global_route
+  detailed_route -output_drc $drc -droute_end_iter 20 -verbose 1
+  set violations [report_violations $drc]
+  dict for {name net} $::route_held {
+    release_net $net
+  }
+  return $violations
+}
+
+# The router's own check with every net regular, over the wires of the given nets and 1 um around
+# them, which the held route does not apply in full. Returns the markers that name a given net; the
+# others are counted and reported.
+proc check_given {given file} {
+  set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  dict for {name net} $given {
+    if {[$net getWire] eq "NULL"} continue
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set box [[$path_shape cget -shape] getBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+  }
+  if {$x0 == Inf} { error "check_given: the given nets have no wire" }
+  set margin $::units
+  set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  drt::check_drc -box $area -output_file $file -marker_name rev2_fix_check
+  set named 0
+  set others 0
+  # marker_nets fails on any line of the report that it cannot read
+  marker_nets $file 0
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  foreach marker [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+    set hit 0
+    foreach source [regexp -all -inline {\S+} $marker] {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $given $name]} { set hit 1 }
+    }
+    if {$hit} { incr named } else { incr others }
+  }
+  record "ROUTE check over [lmap value $area {expr {$value / $::units}}] um: $named markers on the given nets, $others on others only"
+  return $named
+}
+
 set drc $rev2_dir/rev2_repair_regular_drc.rpt
 set violations [report_violations $drc]
 record "FIGURE fix_route_violations_before $violations (the repair's last route)"
 set rerouted [dict create]
 set round 0
-while {$violations && $round < $route_rounds} {
+if {$violations} {
+  # Round 1: the nets that the markers name, routed alone against the held wires of every other net.
+  # In run rev2-regular the repair's regular rounds kept one M2 short of a rerouted net on the track
+  # of a kept net's unchanged wire, and regular rounds that gave back the nets within 1, 2 and 3 um
+  # ended with 1, 9 and more violations.
   incr round
-  set margin [expr {$round * $units}]
-  # marker_nets also fails on any line of the report that it cannot read
+  foreach net [marker_nets $drc 0] {
+    if {![is_clock_net $net]} { dict set rerouted [$net getName] $net }
+  }
+  record "ROUTE round 1: [dict size $rerouted] nets named in the markers, routed alone"
+  set violations [route_given_held $rerouted $rev2_dir/rev2_fix_held_drc.rpt]
+  if {!$violations} {
+    set violations [check_given $rerouted $rev2_dir/rev2_fix_check.rpt]
+  }
+  record "ROUTE round 1: $violations violations"
+}
+while {$violations && $round < $route_rounds} {
+  # Further rounds: every signal net with a wire within the window of a marker, routed with every
+  # net regular; the window grows by 1 um a round
+  incr round
+  set margin [expr {($round - 1) * $units}]
   set given [dict create]
   foreach net [marker_nets $drc $margin] {
     dict set given [$net getName] $net
@@ -156,7 +245,7 @@ while {$violations && $round < $route_rounds} {
     }
   }
   set rerouted [dict merge $rerouted $given]
-  record "ROUTE round $round: window $round um, [dict size $given] signal nets ($clock clock nets kept),\
+  record "ROUTE round $round: window [expr {$round - 1}] um, [dict size $given] signal nets ($clock clock nets kept),\
     [dict size $rerouted] in all"
   set drc $rev2_dir/rev2_fix_drc.rpt
   set violations [route_given $rerouted $drc]
