@@ -333,3 +333,63 @@ The scan shift of the netlist (all eight chains, no error), the four-state run
 and ``make measure`` passed. ``make views views-check`` on the same database
 built the revision 2 views and read them back at SS, TT and FF (late and early
 Liberty, 68 ports compared at each corner, none failed) and both modes' SDC.
+
+Third step: the last short and setup miss fixed on the routed database
+----------------------------------------------------------------------
+
+The two setup endpoints of run ``rev2-regular`` (-2.521 ps) end a path from
+``u_enc_feat_port/output_valid`` through the transpose block's write enables,
+none of whose cells belong to the change: the release's own worst endpoint,
+which lost 7 ps to wires that the repair's route gave back nearby. Its last
+three stages are RVT AO21 cells at slews of 180 to 200 ps::
+
+    7   17.55 fF  0.1985  0.0809  1.0437 ^ u_transpose/_09856_/Y (AO21x1_ASAP7_75t_SL)
+   10    8.48 fF  0.0716  0.1284  1.1721 ^ u_transpose/_09938_/Y (BUFx2_ASAP7_75t_R)
+    4   20.96 fF  0.1242  0.0626  1.2347 ^ u_transpose/_09978_/Y (AND2x2_ASAP7_75t_SL)
+    1   24.55 fF  0.2027  0.1423  1.3770 ^ u_transpose/_10357_/Y (AO21x2_ASAP7_75t_R)
+   16   21.88 fF  0.1809  0.1660  1.5430 ^ u_transpose/_10359_/Y (AO21x2_ASAP7_75t_R)
+                                  1.5711 ^ .../g_buffer[1].g_row[7].g_group[1].elements[3]$_DFF_P_/D
+                                 -0.0025   slack (VIOLATED)
+
+The short lies between ``u_transpose/_07292_``, which the repair had given back,
+and ``u_transpose/_06609_``, whose wire is the leakage database's, unchanged:
+the rerouted net took an M2 track (y = 22.716 to 22.734 um) that the kept wire
+holds from x = 137.124 to 137.646 um, beside two AO221 cells on ``_06609_``.
+
+A third step, ``flow/rev2_fix.tcl`` (commit ``12997fc`` and the two after it),
+works on the repaired and filled database with no cell added or moved. The
+repair's output is now ``rev2_repair.odb``; in the clean clone the repair's
+database and SPEF of run ``rev2-regular`` were renamed to it, not rebuilt,
+since the repair script changed only in the names of its outputs. Regular
+rounds did not converge on the short (run stopped by hand in its third round):
+
+========================== ============ ===================================
+Round                      Nets routed  Result
+========================== ============ ===================================
+regular, 1 um window       118          1 violation after 20 iterations
+regular, 2 um window       379          9 violations
+regular, 3 um window       1,579        stopped: not converging, and past
+                                        the goal on nets rerouted
+========================== ============ ===================================
+
+A second trial (commit ``f075f6d``) routed the 12 nets that the marker names
+(the two nets and those of the cells that touch it) alone, with every other net
+held: no violation by the router's report, and ``drt::check_drc`` with every net
+regular over their wires found one corner-spacing marker between
+``_06609_`` and ``_06619_`` and no short. A regular round with a 1 um window
+after it ended with a new M2 short elsewhere (``_04834_`` to ``_09222_``). The
+router's check finds 255 markers of the same kinds on the leakage database,
+which passed sign-off, so the step now fails its check only on a short and
+reports the other markers (commit of this section).
+
+Run ``rev2-fix`` (clean clone, 8 threads, 670 s):
+
+- Route: 12 nets routed alone against 71,599 held nets, no violation; the
+  check over (111, 15) to (157, 49) um found 1 marker, a corner spacing on a
+  given net, and no short.
+- Swaps: ``u_transpose/_10359_``, ``_10288_`` and ``_10345_``, AO21x2 RVT to
+  LVT, one on each of the three worst paths; setup at SS went from -2.51 to
+  +0.35, +0.41 and +6.36 ps. No swap was undone for hold.
+- Timing by the step's own extraction: setup +6.36 ps at SS, +121.24 at TT,
+  +179.08 at FF; hold +18.13 at SS, +13.70 at TT, +6.14 at FF, and +6.14 with
+  ``scan_en`` free.
