@@ -594,7 +594,11 @@ The ECO stage (``make rev2``) then works on the leakage database in three steps.
    pin shapes of the cell that it replaces and differs only in the implant
    layers, so a swap changes no wire. A swap that takes the worst hold slack,
    with ``scan_en`` held or free, below 6 ps or below its figure before the
-   swaps is undone. The step writes the database, netlist, DEF and SPEF.
+   swaps is undone. The step writes the SPEF of its extraction. The routed
+   database is written before the extraction, which rewrites the wires in
+   memory (written after it, ten M2 wires of the database were missing from
+   its GDS), and ``flow/rev2_fix_write.tcl`` applies the swaps to it in a
+   session of its own and writes the database, netlist and DEF.
 
 **Routing.** The stage routes the changed nets alone and keeps every other wire
 exactly (``REV2_ROUTE=held``, the default, ``flow/rev2_route.tcl``). The

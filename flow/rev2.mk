@@ -98,11 +98,13 @@ $(REV2_BUILD)/rev2_repair.odb: $(REV2_BUILD)/rev2_route.odb $(REV2_BUILD)/rev2_r
 	test -f $@
 
 # Third step: the route's last violations and the last setup misses, fixed on the repaired database
-$(REV2_BUILD)/rev2.odb: $(REV2_BUILD)/rev2_repair.odb flow/rev2_fix.tcl flow/rev2_route.tcl flow/clock_report.tcl \
-    flow/layer_adjustments.tcl $(FLOW_COMMON)
-	rm -f $@
+$(REV2_BUILD)/rev2.odb: $(REV2_BUILD)/rev2_repair.odb flow/rev2_fix.tcl flow/rev2_fix_write.tcl flow/rev2_route.tcl \
+    flow/clock_report.tcl flow/layer_adjustments.tcl $(FLOW_COMMON)
+	rm -f $@ $(REV2_BUILD)/rev2_fix_route.odb $(REV2_BUILD)/rev2_fix_swaps.txt
 	set -o pipefail; $(REV2_ENV) /usr/bin/time -f 'rev2 fix: %e s' $(REV2_OPENROAD) flow/rev2_fix.tcl 2>&1 \
 	  | tee $(REV2_BUILD)/logs/rev2_fix.log
+	test -f $(REV2_BUILD)/rev2_fix_swaps.txt
+	set -o pipefail; $(REV2_ENV) $(REV2_OPENROAD) flow/rev2_fix_write.tcl 2>&1 | tee $(REV2_BUILD)/logs/rev2_fix_write.log
 	test -f $@
 
 # The platform's stream-out step runs in a work folder of the ECO's own, as for the leakage ECO

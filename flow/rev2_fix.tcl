@@ -266,6 +266,11 @@ close $names
 record "FIGURE fix_route rounds $round, rerouted [dict size $rerouted] nets, violations $violations"
 check_placement -verbose
 check_antennas -report_file $rev2_dir/rev2_antennas.rpt
+# The routed database is written before the extraction, which rewrites the wires in memory: written
+# after it, the database and its DEF had short path segments that the GDS stream-out joined, and
+# the sign-off's layout check found 10 M2 wires of the database missing from the GDS (run
+# rev2-fix). flow/rev2_fix_write.tcl applies the swaps below to this database.
+write_db $rev2_dir/rev2_fix_route.odb
 
 # Parasitics and constraints, in the order of the repair step
 define_process_corner -ext_model_index 0 X
@@ -417,14 +422,10 @@ report_stage_timing
 report_check_types -max_slew -max_capacitance -violators
 report_clock_arrivals
 record "FIGURE timing_final [timing_summary]"
-check_supplies
-write_db $rev2_dir/rev2.odb
-set fill_masters {}
-foreach master [$db getLibs] {
-  foreach cell [$master getMasters] {
-    if {[regexp {^(DECAPx|FILLER)} [$cell getName]]} { lappend fill_masters [$cell getName] }
-  }
+set stream [open $rev2_dir/rev2_fix_swaps.txt w]
+# One Tcl list a line, so that escaped names read back as they were written
+foreach swap $swaps {
+  puts $stream $swap
 }
-write_verilog $rev2_dir/rev2.v -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_R]
-write_def $rev2_dir/rev2.def
+close $stream
 close $report

@@ -380,7 +380,7 @@ regular over their wires found one corner-spacing marker between
 after it ended with a new M2 short elsewhere (``_04834_`` to ``_09222_``). The
 router's check finds 255 markers of the same kinds on the leakage database,
 which passed sign-off, so the step now fails its check only on a short and
-reports the other markers (commit of this section).
+reports the other markers (commit ``ca50069``).
 
 Run ``rev2-fix`` (clean clone, 8 threads, 670 s):
 
