@@ -28,6 +28,7 @@ rev2-eco           ECO repair   -0.017   not read +0.006   0          0         
 clean-1.1          sign-off     +0.004   0.000    +0.003   0          0         29,688        clean-1.1/record.rst
 rev2-held          ECO final    -0.029   not read +0.006   0          0         not read      rev2-eco/record.rst
 rev2-regular       ECO final    -0.003   not read +0.006   0          1         not read      rev2-eco/record.rst
+rev2-fix           sign-off     +0.006   0.000    +0.006   0          30        9,904         rev2-eco/record.rst
 ================== ============ ======== ======== ======== ========== ========= ============= ==========================
 
 ``reset-to-pin`` was the placement of the same RTL before each port got its own
@@ -71,3 +72,7 @@ signoff`` from a clean clone: the flow through GDS at commit ``a552368``, then t
 sign-off of both databases, the project's own checks and the views at commit
 ``0f9fef9``, which changed none of the flow's inputs, so make rebuilt no stage.
 Its figures are the sign-off command's for the closed database.
+``rev2-fix`` is the revision 2 fix step on the repaired database of
+``rev2-regular`` and the sign-off command's run on its result (clean clone at
+``cb06a5a``); its DRC column counts the routing check's 19 corner-spacing
+violations and the DRC check's 11.

@@ -393,3 +393,48 @@ Run ``rev2-fix`` (clean clone, 8 threads, 670 s):
 - Timing by the step's own extraction: setup +6.36 ps at SS, +121.24 at TT,
   +179.08 at FF; hold +18.13 at SS, +13.70 at TT, +6.14 at FF, and +6.14 with
   ``scan_en`` free.
+
+The first sign-off run on this database failed the layout check's ``gds/wires``
+item: 10 M2 wires of the database were missing from the GDS. The step had
+written its database and DEF after its extraction, which rewrites the wires in
+memory, and the GDS stream-out joined the short path segments that this left.
+Commit ``5c8bdf1`` writes the routed database before the extraction and applies
+the swaps in a session of its own (``flow/rev2_fix_write.tcl``); the step ran
+again with the same route, swaps and timing (883 s).
+
+Sign-off (``make rev2-signoff SIGNOFF_FLAGS=--record`` in the clean clone at
+``cb06a5a``, 8 threads): ``SIGNOFF FAIL mlp_tile_rev2``, 26 checks passed.
+
+============== ====== ==========================================================
+Check          Result Finding
+============== ====== ==========================================================
+slack          pass   setup +6.362 ps at SS, hold +6.138 ps
+lvs            pass   7 of 7: no short, no open, the GDS holds every wire
+frozen, goals  pass   cells added 162, removed 0, moved 0, resized 9, nets
+                      rerouted 760: 8 of 8 goals
+bench,         pass
+coverage,
+mutants,
+equiv, rtl,
+gatesim,
+electrical,
+power, ir,
+clocks
+routing        fail   19 corner-spacing violations (M2 7, M3 9, M4 3), each on
+                      one of the 12 nets routed alone, e.g. ``_07292_`` and
+                      ``net3141`` at (121.314, 38.781) um
+drc            fail   6 of M2.S.6 and 5 of M3.S.6 (corner-to-corner spacing),
+                      the same wires
+============== ====== ==========================================================
+
+The scan shift of the netlist (eight chains, no error), the four-state run and
+``make measure`` with the Vt bars (RVT 80.8%) passed. The held route is blind
+to corner spacing against held wires, and the step's own check over the
+12 nets' wires, with the router's default grid, found only one of the 19: the
+check that let this route stand was too weak. The layout picture above is
+from run ``rev2-regular``; the fix step moved no cell.
+
+Open: a route of the 12 nets that keeps both the short and the corner spacing
+away. Regular rounds left a short, the held route leaves corner spacing; the
+next trial is the held route followed by a regular round of the same 12 nets
+alone, judged by the router's check on a grid as fine as the sign-off's.
