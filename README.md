@@ -29,35 +29,41 @@ revision 2 database's views.
 **Release 1.1 is not signed off.** Revision 2's RTL, model, bench and cases are
 patches in eco/, and the patched copy passes all twelve bench runs, its
 mutants (28 of 30 and 19 of 20 in CI) and the four-state run. Its ECO stage
-places 104 new cells (99 mapped and 5 tap buffers) in filler gaps clear of the
-kept wires, on ungated leaves and in the scan chains without moving a cell, and
-routes the changed nets alone with every other wire kept: first with every
-kept net special (held), then once more with every net regular, since the
-router applies only part of its rules against special wires (runs/rev2-eco).
-The first step rerouted 312 nets and left setup at +3.86 ps by the stage's own
-timing; the repair added 58 cells and kept 7 of 13 resizes, and its route
-rerouted 468 nets in three regular rounds, the last leaving one M2 short. The
-final database's own timing is setup -2.52 ps at SS and hold +6.14 ps. The sign-off command's run on it (run `rev2-regular`, clean clone at commit
-`a8868eb`, `--record`) gave `SIGNOFF FAIL mlp_tile_rev2`: 23 checks passed,
-among them frozen (with the goals on cells added, removed and moved and nets
-rerouted), design, bench, coverage, mutants, equivalence, gate-level
-simulation, rtl, DRC, crossings, clocks, constraints, power and IR drop; setup
-is open at -2.521 ps (2 endpoints), layout versus netlist and routing fail on
-that one short, and electrical and parasitics failed only on their pending
-rows of the last run, which no longer matched and are removed. The scan shift
-of its netlist, the four-state run and `make measure` passed. The revision 2
-views (`make views views-check`, same clone and database) were built and read
-back at SS, TT and FF, late and early, and both modes' SDC: 68 ports compared
-at each corner, none failed. Its `--record` row in runs/signoff.csv is not
-committed, since it is the row of a failing database. The release run (`make signoff` at one
-commit for all three configurations) and `make release` have not run for
-release 1.1. Every miss is in signoff/pending with its cause. The closed and leakage databases were
+(`make rev2`, runs/rev2-eco) works in three steps. The first places 104 new
+cells (99 mapped and 5 tap buffers) in filler gaps clear of the kept wires, on
+ungated leaves and in the scan chains without moving a cell, and routes the
+changed nets alone with every other wire kept: first with every kept net
+special (held), then once more with every net regular, since the router
+applies only part of its rules against special wires. The second repairs with
+the release's margins (58 cells added, 7 of 13 resizes kept) and routes again,
+which left one M2 short and setup at -2.52 ps (run `rev2-regular`). The third
+(`flow/rev2_fix.tcl`) routes the 12 nets around the short alone against held
+wires and swaps three AO21x2 cells on the worst paths from RVT to LVT, with
+no cell added or moved.
+
+The sign-off command's run on the result (run `rev2-fix`, clean clone at
+commit `cb06a5a`, `make rev2-signoff SIGNOFF_FLAGS=--record`) gave `SIGNOFF
+FAIL mlp_tile_rev2` with 26 checks passed: slack (setup +6.362 ps at SS, hold
++6.138 ps), lvs (no short or open), frozen with its 8 goals (162 cells added,
+0 removed, 0 moved, 760 nets rerouted), bench, coverage, mutants,
+equivalence, gate-level simulation, rtl, electrical, clocks, power and IR
+drop. routing fails on 19 corner-spacing violations and drc on 11
+corner-to-corner spacing violations (M2.S.6, M3.S.6), all on the wires of the
+12 nets that the third step routed alone: the held route does not see corner
+spacing against held wires, and the step's own check after it found only one
+of them and failed only on shorts. The scan shift of its netlist, the
+four-state run and `make measure` with the Vt bars passed. Both misses are in
+signoff/pending. The first `mlp_tile_rev2` rows of runs/signoff.csv come from
+this run. The revision 2 views were last built and read back on the database of
+run `rev2-regular` (SS, TT and FF, late and early, 68 ports compared at each
+corner, none failed, and both modes' SDC); they have not been rebuilt from the
+`rev2-fix` database. The release run (`make signoff` at one commit for all
+three configurations) and `make release` have not run for release 1.1. The closed and leakage databases were
 rebuilt from a clean clone and signed off again at commit `de68757` (run
 `clean-1.1`: `SIGNOFF PASS mlp_tile` and `SIGNOFF PASS mlp_tile_leakage`,
 setup +4.3 and +4.8 ps, hold +3.2 and +5.3 ps, the project's own checks
 passing), with release 1.0's figures, and their rows in runs/signoff.csv come
-from that run. `make release` has not run for release 1.1. The table below is
-release 1.0's.
+from that run. The table below is release 1.0's.
 
 **Release 1.0** is run `clean-0f9fef9`: `make signoff` from a clean clone at
 commit `0f9fef9`, whose flow was built at `a552368` with the same inputs, so
@@ -129,6 +135,14 @@ the notes for the chip top.
   are therefore timed in the repair without those pins' parasitics. The
   sign-off reads the netlist and annotates them; the cause in the reader was not
   looked into further.
+- The revision 2 fix step judges the held route of its nets by the router's
+  own check with the router's default grid, and fails only on a short. On run
+  `rev2-fix` that check found one corner-spacing marker where the sign-off
+  command's routing check found 19 and its DRC 11 (runs/rev2-eco, Third step).
+- The revision 2 fix step's two routing procedures share their hold loop, and
+  its arrival query repeats the leakage stage's (`duplicates` lists both
+  pairs); they were left as they are, since a change to the step's script
+  reruns it.
 - The revision 2 repair keeps the 20% slew margin only on the nets that the
   change touched or made worse. The leakage database's 1,298 pins over 80% of
   the slew limit, which release 1.0 signed off, stay as they are.
@@ -172,7 +186,7 @@ about 5 of them).
 | `make leakage`, `make leakage-gds`, `make leakage-signoff` | The leakage ECO of requirement 9 on the closed database (build/leakage), its GDS, and its sign-off with the project's own checks |
 | `make leakage-fails` | The leakage ECO stage with the bands skipped and the worst setup path put on RVT (build/leakage-fails), where its final margin check must fail |
 | `make rev2-src`, `make rev2-synth` | The patched copy of revision 2 in build/rev2/src (the release's RTL, model, bench and cases with the patches of eco/) and its synthesis with the release's settings |
-| `make rev2-route`, `make rev2`, `make rev2-gds` | The revision 2 ECO on the leakage database (build/rev2): the new logic placed in filler gaps, on ungated clock leaves and in the scan chains, and routed; then repair with the release's margins, fill and the hand-off files; then its GDS |
+| `make rev2-route`, `make rev2-repair`, `make rev2`, `make rev2-gds` | The revision 2 ECO on the leakage database (build/rev2): the new logic placed in filler gaps, on ungated clock leaves and in the scan chains, and routed; then repair with the release's margins and fill; then the fix step (the repair's last route violations, Vt swaps for setup) and the hand-off files; then its GDS |
 | `make rev2-function`, `make rev2-signoff`, `make rev2-measure` | Lock, design, bench and mutants of the patched copy; the sign-off of the revision 2 database with the four-state run of the patched RTL, the scan shift of its netlist and `make measure` with the Vt bars |
 | `make views`, `make views-check`, `make views-check-fails` | Hand-off views of the revision 2 database in build/views (`VIEWS_DB=build/leakage/leakage.odb` gives the leakage ECO's): GDS, abstract LEF, late and early Liberty and SPEF at SS, TT and FF, netlist, and a stand-alone SDC for each mode; their read-back against flat timing; and that read-back failing on bad views |
 | `make prove-mutants` | Induction proof that three surviving mutants change no output, and its failure on a faulty harness |
