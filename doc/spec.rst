@@ -574,20 +574,15 @@ The ECO stage (``make rev2``) then works on the leakage database in three steps.
    changed nets are routed again in the held mode, and the gaps are filled.
 3. ``flow/rev2_fix.tcl`` fixes what the repair left on the routed and filled
    database, with no cell added or moved. Where the repair's last route round
-   left violations, the nets that they name are routed alone, for twenty
-   iterations, with every other net held as in the held route, and the
-   router's own check (``drt::check_drc``) then judges their wires with every
-   net regular, over their extent and 1 um around it. That check reports
-   rules that the leakage database itself breaks by its reading (255 markers
-   over the core: corner spacing, end-of-line, metal spacing and minimum
-   width, which the sign-off command passed), so only a short on one of the
-   nets fails it; the other markers are counted by type in the step's report
-   and left to the sign-off command's DRC and routing checks. Where a short
-   remains, every signal net with a wire near a marker goes
-   back to the router (every other net held for one global route, which gives
-   them guides) and is routed with every net regular. Regular rounds alone
-   did not converge on the short that run ``rev2-regular`` left: giving back
-   the nets within 1, 2 and 3 um left 1, 9 and more violations. Then cells on the worst setup path go one Vt faster (RVT to
+   left violations, the nets that they name go back to the router alone
+   (every other net held for one global route, which gives them guides) and
+   are routed with every net regular, for twenty iterations. Where violations
+   remain, every signal net with a wire within 1 um of a marker goes back as
+   well. Regular rounds that gave back the nets within 1, 2 and 3 um of the
+   short that run ``rev2-regular`` left did not converge (1, 9 and more
+   violations), and the marker's 12 nets routed alone against held wires
+   ended with 19 corner-spacing violations by the sign-off command, which the
+   held route does not see (run ``rev2-fix``). Then cells on the worst setup path go one Vt faster (RVT to
    LVT, LVT to SLVT), the cell with the largest estimated gain first, until
    every endpoint has 5 ps at SS, TT and FF, the leakage database's own worst
    figure (+4.8 ps), for at most 40 swaps. A Vt twin has the outline, pins and

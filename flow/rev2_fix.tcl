@@ -4,9 +4,9 @@
 # Routing: the repair's last route may leave violations. In run rev2-regular it left one M2 short:
 # a net that the repair had given back was routed on the track of a kept net's unchanged wire, in a
 # crowded part of the transpose block, and stayed there through two more regular rounds. The nets
-# that the markers name are routed alone first, with every other net held, and the router's own
-# check then judges their wires with every net regular. Where that fails, every signal net with a
-# wire within a window of each marker goes back to the router and is routed with every net regular.
+# that the markers name go back to the router alone, with every other net held for one global route
+# that gives them guides, and are routed with every net regular. Where violations remain, every
+# signal net with a wire near a marker goes back as well.
 #
 # Setup: Vt twins have the outline, pins and pin shapes of the cell that they replace, and differ
 # only in the implant layers of their obstructions, so a swap changes no wire. Cells on the worst
@@ -135,104 +135,24 @@ proc route_given {given drc} {
   return [report_violations $drc]
 }
 
-# The given nets routed alone, with every other net held as in the first step's held route, for
-# twenty iterations
-proc route_given_held {given drc} {
-  dict for {name net} $given {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  set ::route_held [dict create]
-  set ::route_held_wires [dict create]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    $net clearGuides
-    if {[dict exists $given [$net getName]] || [$net getWire] eq "NULL"} continue
-    hold_net $net
-    dict set ::route_held [$net getName] $net
-  }
-  record "ROUTE [dict size $given] nets given to the router alone, [dict size $::route_held] held"
-  clear_access_points
-  pin_access
-  global_route
-  detailed_route -output_drc $drc -droute_end_iter 20 -verbose 1
-  set violations [report_violations $drc]
-  dict for {name net} $::route_held {
-    release_net $net
-  }
-  return $violations
-}
-
-# The router's own check with every net regular, over the wires of the given nets and 1 um around
-# them, which the held route does not apply in full. It reports rules that the leakage database
-# itself breaks by its reading: 255 markers over the core (corner spacing, end-of-line keep-out and
-# spacing, metal spacing, minimum width), which the sign-off command passed. So only a short that
-# names a given net fails the check here; every other marker is counted by type and reported, and
-# the sign-off command's DRC and routing checks judge them. Returns the shorts.
-proc check_given {given file} {
-  set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  dict for {name net} $given {
-    if {[$net getWire] eq "NULL"} continue
-    $itr begin [$net getWire]
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $path_shape]} {
-        set box [[$path_shape cget -shape] getBox]
-        set x0 [expr {min($x0, [$box xMin])}]
-        set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-        set y1 [expr {max($y1, [$box yMax])}]
-      }
-    }
-  }
-  if {$x0 == Inf} { error "check_given: the given nets have no wire" }
-  set margin $::units
-  set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-  drt::check_drc -box $area -output_file $file -marker_name rev2_fix_check
-  # marker_nets fails on any line of the report that it cannot read
-  marker_nets $file 0
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  set shorts 0
-  set types [dict create]
-  foreach {match type sources} [regexp -all -inline -line {^\s*violation type:\s*(.*?)\s*\n\s*srcs:(.*)$} $text] {
-    set named 0
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $given $name]} { set named 1 }
-    }
-    set key [expr {$named ? "$type on a given net" : "$type on others only"}]
-    dict incr types $key
-    if {$named && $type eq "Short"} { incr shorts }
-  }
-  set markers [regexp -all -line {^\s*violation type:} $text]
-  if {[tcl::mathop::+ 0 {*}[dict values $types]] != $markers} { error "$file: $markers markers, [dict size $types] read" }
-  record "ROUTE check over [lmap value $area {expr {$value / $::units}}] um: $markers markers\
-    ([join [lmap {key count} $types {string cat "$count " $key}] ", "]), $shorts shorts on the given nets"
-  return $shorts
-}
-
 set drc $rev2_dir/rev2_repair_regular_drc.rpt
 set violations [report_violations $drc]
 record "FIGURE fix_route_violations_before $violations (the repair's last route)"
 set rerouted [dict create]
 set round 0
 if {$violations} {
-  # Round 1: the nets that the markers name, routed alone against the held wires of every other net.
-  # In run rev2-regular the repair's regular rounds kept one M2 short of a rerouted net on the track
-  # of a kept net's unchanged wire, and regular rounds that gave back the nets within 1, 2 and 3 um
-  # ended with 1, 9 and more violations.
+  # Round 1: the nets that the markers name, routed alone with every net regular. In run
+  # rev2-regular the repair's regular rounds kept one M2 short of a rerouted net on the track of a
+  # kept net's unchanged wire, and regular rounds that gave back the nets within 1, 2 and 3 um
+  # ended with 1, 9 and more violations. The same nets routed alone against held wires ended with
+  # no violation, but the sign-off command found 19 corner-spacing violations on them, which the
+  # held route does not see (run rev2-fix); routed alone with every net regular they ended clean.
   incr round
   foreach net [marker_nets $drc 0] {
     if {![is_clock_net $net]} { dict set rerouted [$net getName] $net }
   }
   record "ROUTE round 1: [dict size $rerouted] nets named in the markers, routed alone"
-  set violations [route_given_held $rerouted $rev2_dir/rev2_fix_held_drc.rpt]
-  if {!$violations} {
-    set violations [check_given $rerouted $rev2_dir/rev2_fix_check.rpt]
-  }
+  set violations [route_given $rerouted $rev2_dir/rev2_fix_drc.rpt]
   record "ROUTE round 1: $violations violations"
 }
 while {$violations && $round < $route_rounds} {
