@@ -438,3 +438,13 @@ Open: a route of the 12 nets that keeps both the short and the corner spacing
 away. Regular rounds left a short, the held route leaves corner spacing; the
 next trial is the held route followed by a regular round of the same 12 nets
 alone, judged by the router's check on a grid as fine as the sign-off's.
+
+Trial ``rev2-fix-regular`` (same repaired database, ``flow/rev2_fix.tcl`` of
+``ca50069`` with the held route and its check replaced by one regular round of
+the same 12 nets, in a scratch build folder): the router went from 255 to 0
+violations in 20 iterations, the swaps and timing were those of ``rev2-fix``
+(setup +6.36 ps at SS, hold +6.14 ps), and ``signoff run
+signoff/mlp_tile_rev2.toml --only routing`` on its database gave ``PASS
+routing, 6 of 6 items`` (281 s). Its GDS, DRC, LVS and the other checks were
+not run. Commit ``7ac88e2`` makes this the step's first round; the stage has
+not been run from the committed script yet.

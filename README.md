@@ -53,7 +53,9 @@ corner-to-corner spacing violations (M2.S.6, M3.S.6), all on the wires of the
 spacing against held wires, and the step's own check after it found only one
 of them and failed only on shorts. The scan shift of its netlist, the
 four-state run and `make measure` with the Vt bars passed. Both misses are in
-signoff/pending. The first `mlp_tile_rev2` rows of runs/signoff.csv come from
+signoff/pending. A trial with those 12 nets routed with every net regular
+passed the routing check alone; the fix step now does that (commit `7ac88e2`,
+not yet run through the stage). The first `mlp_tile_rev2` rows of runs/signoff.csv come from
 this run. The revision 2 views were last built and read back on the database of
 run `rev2-regular` (SS, TT and FF, late and early, 68 ports compared at each
 corner, none failed, and both modes' SDC); they have not been rebuilt from the
@@ -135,14 +137,15 @@ the notes for the chip top.
   are therefore timed in the repair without those pins' parasitics. The
   sign-off reads the netlist and annotates them; the cause in the reader was not
   looked into further.
-- The revision 2 fix step judges the held route of its nets by the router's
-  own check with the router's default grid, and fails only on a short. On run
-  `rev2-fix` that check found one corner-spacing marker where the sign-off
-  command's routing check found 19 and its DRC 11 (runs/rev2-eco, Third step).
-- The revision 2 fix step's two routing procedures share their hold loop, and
-  its arrival query repeats the leakage stage's (`duplicates` lists both
-  pairs); they were left as they are, since a change to the step's script
-  reruns it.
+- Run `rev2-fix` judged the held route of its 12 nets by the router's own
+  check with the router's default grid, which found one corner-spacing marker
+  where the sign-off command's routing check found 19 and its DRC 11. The
+  committed fix step (`7ac88e2`) routes those nets with every net regular
+  instead; a trial of it on the same database passed the sign-off command's
+  routing check alone (runs/rev2-eco, Trial `rev2-fix-regular`), but the
+  committed stage has not been run and signed off.
+- The revision 2 fix step's arrival query repeats the leakage stage's
+  (`duplicates` lists the pair).
 - The revision 2 repair keeps the 20% slew margin only on the nets that the
   change touched or made worse. The leakage database's 1,298 pins over 80% of
   the slew limit, which release 1.0 signed off, stay as they are.
