@@ -242,8 +242,8 @@ clocks. Each enters a synchronizer of its own domain, for assertion as well as
 release, so the top can distribute them without balancing. The tile bounds each
 pin's path inside by one period of its clock. Each reset must be held low for
 at least four cycles of its own clock with that clock running, also at power
-up. The logic of a domain is reset at the third rising edge after the pin
-changes (the fourth when it changes close to an edge), so 64 tiles released
+up. The logic of a domain is reset at the fourth rising edge after the pin
+changes (the fifth when it changes close to an edge), so 64 tiles released
 from one net can leave reset one cycle apart.
 
 The tile tells each neighbour when its core is in reset. Each output comes from

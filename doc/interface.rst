@@ -165,8 +165,9 @@ In row order, word ``4r + q`` holds row ``r``, columns ``16q`` to ``16q+15``.
 In column order, word ``4c + q`` holds column ``c``, rows ``16q`` to ``16q+15``,
 so the column-order store holds the transpose. Element ``j`` of a word is value
 ``16q + j`` along the row (or column). The two beats of one word must be sent back
-to back, half 0 first. A half-1 beat writes the whole word, with the half-0 beat
-that came just before it.
+to back, with no other beat between them (idle cycles may fall between them),
+half 0 first. A half-1 beat writes the whole word, with the half-0 beat that came
+just before it. The words of one store may come in any order.
 
 Update windows
 --------------
@@ -226,17 +227,22 @@ Index   Register        Access Contents
 ======= =============== ====== ===================================================
 0x00    ID              RO     31:16 ``0x4D4C``, 15:8 revision ``0x02``,
                                7:0 ``DOT_UNITS``
-0x01    CONTROL         RW     0 run, 1 weight hold. Reset value 0
-0x02    STATUS          RO     0 core in reset, 1 batch running,
+0x01    CONTROL         RW     0 run, 1 weight hold. Bits 31:2 read 0.
+                               Reset value 0
+0x02    STATUS          RO     0 core in reset, 1 batch running (pass
+                               field not 0),
                                2 X store complete, 3 dY store complete,
                                4 W1 row, 5 W1 column, 6 W2 row, 7 W2 column
                                store complete, 10:8 current pass
-                               (0 none, 1 F1, 2 F2, 3 G2, 4 EH, 5 G1, 6 EX),
+                               (0 none, 1 F1, 2 F2, 3 G2, 4 EH, 5 G1, 6 EX;
+                               a pass that waits for its stores already
+                               shows),
                                11 non-finite gradient, 12 non-finite input
                                error, 31:16 batch count (15:0)
 0x03    PASS_CYCLES     RO     Longest pass since the core reset, in ``core_clk``
                                cycles from the pass's first tile issue to its
-                               last tile issue, both counted (15:0)
+                               last tile issue, both counted; saturates at
+                               0xFFFF
 0x04    BATCH_COUNT     RO     Batches completed since the core reset (31:0)
 ======= =============== ====== ===================================================
 
@@ -244,12 +250,16 @@ A pass without stalls therefore reads 4,096 with four units. The cycles in which
 the last tiles of a pass drain, and the next pass waits for its stores, belong to
 the pass change and show only in the batch time.
 
-The core copies CONTROL through a handshake when it leaves reset and before each
-batch, while it is idle. Bit 0 of STATUS and the values that the core reports
-(bits 12:1 of STATUS, PASS_CYCLES and BATCH_COUNT) are copied to the
-register side by a second handshake, at least once every 16 ``cfg_clk`` cycles
-while both sides are out of reset, so a read returns a value at most that old.
+The core copies CONTROL through a handshake when it leaves reset and, while it is
+idle, again and again; it starts a batch only on a copy just taken, so a write
+made while the core waits for its stores applies to the batch that then starts.
+Bit 0 of STATUS and the values that the core reports (bits 12:1 and 31:16 of
+STATUS, PASS_CYCLES and BATCH_COUNT) are copied to the register side by a second
+handshake, at least once every 16 ``cfg_clk`` cycles while both sides are out of
+reset, so a read returns a value at most that old.
 While the core is in reset, the core's values read as 0 and STATUS bit 0 reads 1.
+After a register port reset, STATUS (bit 0 included), PASS_CYCLES and
+BATCH_COUNT read 0 until the first copy arrives, within three ``cfg_clk`` cycles.
 
 Non-finite flags
 ~~~~~~~~~~~~~~~~
@@ -287,8 +297,8 @@ Resets
 ------
 
 Each reset pin is synchronized to its own clock, for assertion as well as release.
-Logic in a domain is reset synchronously, at the third rising edge of the
-domain's clock after the pin changes (the fourth, when the pin changes close to an
+Logic in a domain is reset synchronously, at the fourth rising edge of the
+domain's clock after the pin changes (the fifth, when the pin changes close to an
 edge). Until then the domain runs normally, so a transfer in those cycles completes
 as usual, except that the core's ports stop one cycle earlier (see below). While a domain is in reset, none of its ports accepts or offers a
 transfer. Each reset must be held low for at least four cycles of its own clock,
@@ -313,8 +323,8 @@ values, accesses complete on the register side alone, and the core copies CONTRO
 when it leaves reset.
 
 A register port reset alone clears CONTROL and holds ``cfg_ack`` low. Requests made
-during it are ignored, and the host must wait until it ends. The core sees the
-reset as a level. It completes the running batch, and because its next copy of
+during it are ignored and the host must wait until it ends; a request still high
+when it ends is answered then. The core sees the reset as a level. It completes the running batch, and because its next copy of
 CONTROL can be taken only after the register side leaves reset, and then reads
 the cleared run bit, it waits for a new start.
 
