@@ -53,7 +53,8 @@ corner-to-corner spacing violations (M2.S.6, M3.S.6), all on the wires of the
 spacing against held wires, and the step's own check after it found only one
 of them and failed only on shorts. The scan shift of its netlist, the
 four-state run and `make measure` with the Vt bars passed. Both misses are in
-signoff/pending. A trial with those 12 nets routed with every net regular
+signoff/pending, keyed by the items that the run reported (the routing
+check's corner-spacing rule on M2, M3 and M4, and DRC rules M2.S.6 and M3.S.6). A trial with those 12 nets routed with every net regular
 passed the routing check alone; the fix step now does that (commit `7ac88e2`,
 not yet run through the stage). The first `mlp_tile_rev2` rows of runs/signoff.csv come from
 this run. The revision 2 views were last built and read back on the database of
@@ -106,7 +107,9 @@ PASS` for `mlp_tile` at `0f9fef9` and for `mlp_tile_leakage` at
 
 Every figure is from run `clean-0f9fef9`. The SRAM figures rest on the
 macros' typical-only Liberty model and are estimates. The pending list
-([signoff/pending](signoff/pending)) is empty. [runs/README.rst](runs/README.rst)
+([signoff/pending](signoff/pending)) has no row for the closed or the leakage
+database; it holds revision 2's corner-spacing misses of run `rev2-fix`, one
+row for each routing layer and each DRC rule with its count. [runs/README.rst](runs/README.rst)
 holds the run table and records, and [doc/integration.rst](doc/integration.rst)
 the notes for the chip top.
 
