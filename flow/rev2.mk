@@ -107,6 +107,31 @@ $(REV2_BUILD)/rev2.odb: $(REV2_BUILD)/rev2_repair.odb flow/rev2_fix.tcl flow/rev
 	set -o pipefail; $(REV2_ENV) $(REV2_OPENROAD) flow/rev2_fix_write.tcl 2>&1 | tee $(REV2_BUILD)/logs/rev2_fix_write.log
 	test -f $@
 
+# The fix step's own checks must fail on bad inputs: check_wired on a net without its wire, and the
+# swap list's reader on a line that is not three words and on a swap whose cell is not the one named.
+# Each bad list goes to flow/rev2_fix_write.tcl in a folder of its own beside the routed database.
+REV2_FIX_FAULTS ?= $(BUILD)/rev2-fix-fails
+.PHONY: rev2-fix-fails
+rev2-fix-fails: $(REV2_BUILD)/rev2.odb
+	rm -rf $(REV2_FIX_FAULTS)
+	mkdir -p $(REV2_FIX_FAULTS)/wire $(REV2_FIX_FAULTS)/words $(REV2_FIX_FAULTS)/master
+	set -o pipefail; REV2_BUILD=$(REV2_FIX_FAULTS)/wire; ln -s $(abspath $(REV2_BUILD))/rev2_fix_route.odb $$REV2_BUILD/; \
+	  REV2_BUILD=$$REV2_BUILD $(REV2_OPENROAD) flow/rev2_fix_fails.tcl > $$REV2_BUILD/fails.log 2>&1 \
+	  || { tail -n 20 $$REV2_BUILD/fails.log; echo "rev2-fix-fails: check_wired did not fail"; exit 1; }
+	grep '^rev2-fix-fails: ' $(REV2_FIX_FAULTS)/wire/fails.log
+	printf 'u_status_flags/nothing RVT\n' > $(REV2_FIX_FAULTS)/words/rev2_fix_swaps.txt
+	first=$$(head -n 1 $(REV2_BUILD)/rev2_fix_swaps.txt); \
+	  if [ -n "$$first" ]; then set -- $$first; else set -- $$(awk '$$1 == "-" {print $$2; exit}' $(REV2_BUILD)/rev2.def) X X; fi; \
+	  echo "$$1 NOT_ITS_MASTER $$3" > $(REV2_FIX_FAULTS)/master/rev2_fix_swaps.txt
+	for case in words master; do \
+	  folder=$(REV2_FIX_FAULTS)/$$case; ln -s $(abspath $(REV2_BUILD))/rev2_fix_route.odb $$folder/; \
+	  ! REV2_BUILD=$$folder $(REV2_OPENROAD) flow/rev2_fix_write.tcl > $$folder/fails.log 2>&1 \
+	    || { tail -n 20 $$folder/fails.log; echo "rev2-fix-fails: the swap list with a bad $$case was applied"; exit 1; }; \
+	  test ! -f $$folder/rev2.odb || { echo "rev2-fix-fails: a database was written from the bad $$case"; exit 1; }; \
+	done
+	grep -H "unparsed line" $(REV2_FIX_FAULTS)/words/fails.log
+	grep -H "not NOT_ITS_MASTER" $(REV2_FIX_FAULTS)/master/fails.log
+
 # The platform's stream-out step runs in a work folder of the ECO's own, as for the leakage ECO
 REV2_ORFS_RESULTS = $(REV2_ORFS_WORK)/results/asap7/mlp_tile/base
 $(REV2_BUILD)/rev2.gds: $(REV2_BUILD)/rev2.odb

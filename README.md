@@ -193,6 +193,7 @@ about 5 of them).
 | `make leakage-fails` | The leakage ECO stage with the bands skipped and the worst setup path put on RVT (build/leakage-fails), where its final margin check must fail |
 | `make rev2-src`, `make rev2-synth` | The patched copy of revision 2 in build/rev2/src (the release's RTL, model, bench and cases with the patches of eco/) and its synthesis with the release's settings |
 | `make rev2-route`, `make rev2-repair`, `make rev2`, `make rev2-gds` | The revision 2 ECO on the leakage database (build/rev2): the new logic placed in filler gaps, on ungated clock leaves and in the scan chains, and routed; then repair with the release's margins and fill; then the fix step (the repair's last route violations, Vt swaps for setup) and the hand-off files; then its GDS |
+| `make rev2-fix-fails` | The revision 2 fix step's own checks on bad inputs (build/rev2-fix-fails): its wire check with one routed net's wire removed, and its swap list with a line that is not three words and with a swap whose cell is not the one named; each must stop the step |
 | `make rev2-function`, `make rev2-signoff`, `make rev2-measure` | Lock, design, bench and mutants of the patched copy; the sign-off of the revision 2 database with the four-state run of the patched RTL, the scan shift of its netlist and `make measure` with the Vt bars |
 | `make views`, `make views-check`, `make views-check-fails` | Hand-off views of the revision 2 database in build/views (`VIEWS_DB=build/leakage/leakage.odb` gives the leakage ECO's): GDS, abstract LEF, late and early Liberty and SPEF at SS, TT and FF, netlist, and a stand-alone SDC for each mode; their read-back against flat timing; and that read-back failing on bad views |
 | `make prove-mutants` | Induction proof that three surviving mutants change no output, and its failure on a faulty harness |
