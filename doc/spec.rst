@@ -578,14 +578,11 @@ The ECO stage (``make rev2``) then works on the leakage database in three steps.
    (every other net held for one global route, which gives them guides) and
    are routed with every net regular, for twenty iterations. Where violations
    remain, every signal net with a wire within 1 um of a marker goes back as
-   well. Regular rounds that gave back the nets within 1, 2 and 3 um of the
-   short that run ``rev2-regular`` left did not converge (1, 9 and more
-   violations), and the marker's 12 nets routed alone against held wires
-   ended with 19 corner-spacing violations by the sign-off command, which the
-   held route does not see (run ``rev2-fix``). Then cells on the worst setup path go one Vt faster (RVT to
-   LVT, LVT to SLVT), the cell with the largest estimated gain first, until
-   every endpoint has 5 ps at SS, TT and FF, the leakage database's own worst
-   figure (+4.8 ps), for at most 40 swaps. A Vt twin has the outline, pins and
+   well. In run ``clean-rev2`` the 12 nets of the repair's one marker ended
+   the first round with no violation. Then cells on the worst setup path go
+   one Vt faster (RVT to LVT, LVT to SLVT), the cell with the largest
+   estimated gain first, until every endpoint has 5 ps at SS, TT and FF, the
+   leakage database's own worst figure (+4.8 ps), for at most 40 swaps. A Vt twin has the outline, pins and
    pin shapes of the cell that it replaces and differs only in the implant
    layers, so a swap changes no wire. A swap that takes the worst hold slack,
    with ``scan_en`` held or free, below 6 ps or below its figure before the

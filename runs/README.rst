@@ -29,6 +29,7 @@ clean-1.1          sign-off     +0.004   0.000    +0.003   0          0         
 rev2-held          ECO final    -0.029   not read +0.006   0          0         not read      rev2-eco/record.rst
 rev2-regular       ECO final    -0.003   not read +0.006   0          1         not read      rev2-eco/record.rst
 rev2-fix           sign-off     +0.006   0.000    +0.006   0          30        9,904         rev2-eco/record.rst
+clean-rev2         sign-off     +0.006   0.000    +0.006   0          0         not read      rev2-eco/record.rst
 ================== ============ ======== ======== ======== ========== ========= ============= ==========================
 
 ``reset-to-pin`` was the placement of the same RTL before each port got its own
@@ -75,4 +76,6 @@ Its figures are the sign-off command's for the closed database.
 ``rev2-fix`` is the revision 2 fix step on the repaired database of
 ``rev2-regular`` and the sign-off command's run on its result (clean clone at
 ``cb06a5a``); its DRC column counts the routing check's 19 corner-spacing
-violations and the DRC check's 11.
+violations and the DRC check's 11. ``clean-rev2`` rebuilt every stage from a
+clean clone at ``e17c0d3`` on a new machine, with the fix step of ``7ac88e2``,
+and signed off revision 2; its figures are the sign-off command's.

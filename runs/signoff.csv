@@ -51,8 +51,8 @@ mlp_tile_rev2,hold_slack_ns,0.006138
 mlp_tile_rev2,max_delays_ns,11.176
 mlp_tile_rev2,pass_unit_cycles,16384
 mlp_tile_rev2,period_ns,1.176
-mlp_tile_rev2,power_mw,64.3086
+mlp_tile_rev2,power_mw,64.3085
 mlp_tile_rev2,setup_slack_ns,0.006362
 mlp_tile_rev2,synth_cells,59873
 mlp_tile_rev2,timed_endpoints,42105
-mlp_tile_rev2,wire_length_um,960461
+mlp_tile_rev2,wire_length_um,960449

@@ -448,3 +448,68 @@ signoff/mlp_tile_rev2.toml --only routing`` on its database gave ``PASS
 routing, 6 of 6 items`` (281 s). Its GDS, DRC, LVS and the other checks were
 not run. Commit ``7ac88e2`` makes this the step's first round; the stage has
 not been run from the committed script yet.
+
+Run ``clean-rev2``
+------------------
+
+Every stage was rebuilt on a new machine from a clean clone at commit
+``e17c0d3``, whose flow inputs are those of ``7ac88e2``, with an empty HOME:
+``make rev2`` (the flow through the closed database, the leakage ECO, and the
+three steps of this stage), then ``make rev2-signoff SIGNOFF_FLAGS=--record
+REV2_SIGNOFF_THREADS=8``. The pending list was empty for the sign-off.
+
+=============================== ======== ==========================================
+Stage                           Seconds  Result
+=============================== ======== ==========================================
+flow, synthesis to final        5,848    as release 1.0
+leakage ECO                     930      TT leakage 1.339 mW, as release 1.0
+first step (edit and route)     1,975
+second step (repair)            6,389    1 route violation left after 3 regular
+                                         rounds (468 nets), setup -2.52 ps, hold
+                                         +6.14 ps, as run ``rev2-regular``
+third step (fix)                1,545    12 nets routed alone with every net
+                                         regular: 0 violations; swaps of
+                                         ``u_transpose/_10359_``, ``_10345_``,
+                                         ``_10288_`` (AO21x2, RVT to LVT): setup
+                                         at SS -2.46 to +6.36 ps, hold +6.14 ps
+=============================== ======== ==========================================
+
+Sign-off (``make rev2-signoff SIGNOFF_FLAGS=--record REV2_SIGNOFF_THREADS=8``):
+``SIGNOFF PASS mlp_tile_rev2``, 28 checks passed; lock, antenna, rebuilt,
+levels, faults and record not applicable (record because of ``--record``).
+
+============== ====== ==========================================================
+Check          Result Finding
+============== ====== ==========================================================
+slack          pass   setup +6.362 ps at SS, hold +6.138 ps
+routing        pass   6 of 6 items, no router violation (796 s)
+drc            pass   3 of 3 items
+lvs            pass   7 of 7 items
+frozen, goals  pass   cells added 162, removed 0, moved 0, resized 9, nets
+                      rerouted 759: 8 of 8 goals
+power          pass   64.31 mW at TT on the workload
+bench,         pass
+coverage,
+mutants,
+equiv,
+gatesim,
+electrical,
+clocks, ir
+============== ====== ==========================================================
+
+The project's own checks of the target then passed: the four-state run of the
+patched RTL, the trace of all eight chains (9,339 scan flops) and the shift of
+a pattern through each of them in the netlist, and ``make measure`` with the
+Vt bars (RVT 80.8%, SLVT 1.2%, LVT 18.0% of 69,403 standard cells). The new
+cells stand where run ``rev2-regular`` placed them (the picture above), since
+the fix step moved no cell. Against run ``rev2-fix``, the frozen check counts
+759 nets rerouted against the leakage database instead of 760, and the power
+reads 0.0001 mW less; the two databases were not compared wire by wire.
+
+``make signoff-closed THREADS=4`` and ``make leakage-signoff`` on the
+databases rebuilt in this run gave ``SIGNOFF PASS mlp_tile`` (setup +4.333
+ps, hold +3.245 ps, 65.322 mW) and ``SIGNOFF PASS mlp_tile_leakage``, with
+their four-state runs, scan shifts and measurements passing, without
+``--record``: the rebuild on the new machine repeats release 1.0's figures.
+``make rev2-fix-fails`` on this run's routed database saw the fix step's wire
+check and both checks of its swap-list reader fail.

@@ -37,31 +37,29 @@ special (held), then once more with every net regular, since the router
 applies only part of its rules against special wires. The second repairs with
 the release's margins (58 cells added, 7 of 13 resizes kept) and routes again,
 which left one M2 short and setup at -2.52 ps (run `rev2-regular`). The third
-(`flow/rev2_fix.tcl`) routes the 12 nets around the short alone against held
-wires and swaps three AO21x2 cells on the worst paths from RVT to LVT, with
-no cell added or moved.
+(`flow/rev2_fix.tcl`) routes the 12 nets named in that marker alone with every
+net regular and swaps three AO21x2 cells on the worst paths from RVT to LVT,
+with no cell added or moved.
 
-The sign-off command's run on the result (run `rev2-fix`, clean clone at
-commit `cb06a5a`, `make rev2-signoff SIGNOFF_FLAGS=--record`) gave `SIGNOFF
-FAIL mlp_tile_rev2` with 26 checks passed: slack (setup +6.362 ps at SS, hold
-+6.138 ps), lvs (no short or open), frozen with its 8 goals (162 cells added,
-0 removed, 0 moved, 760 nets rerouted), bench, coverage, mutants,
-equivalence, gate-level simulation, rtl, electrical, clocks, power and IR
-drop. routing fails on 19 corner-spacing violations and drc on 11
-corner-to-corner spacing violations (M2.S.6, M3.S.6), all on the wires of the
-12 nets that the third step routed alone: the held route does not see corner
-spacing against held wires, and the step's own check after it found only one
-of them and failed only on shorts. The scan shift of its netlist, the
-four-state run and `make measure` with the Vt bars passed. Both misses are in
-signoff/pending, keyed by the items that the run reported (the routing
-check's corner-spacing rule on M2, M3 and M4, and DRC rules M2.S.6 and M3.S.6). A trial with those 12 nets routed with every net regular
-passed the routing check alone; the fix step now does that (commit `7ac88e2`,
-not yet run through the stage). The first `mlp_tile_rev2` rows of runs/signoff.csv come from
-this run. The revision 2 views were last built and read back on the database of
-run `rev2-regular` (SS, TT and FF, late and early, 68 ports compared at each
-corner, none failed, and both modes' SDC); they have not been rebuilt from the
-`rev2-fix` database. The release run (`make signoff` at one commit for all
-three configurations) and `make release` have not run for release 1.1. The closed and leakage databases were
+Run `clean-rev2` rebuilt every stage on a new machine from a clean clone at
+commit `e17c0d3` (the flow's inputs are those of `7ac88e2`) and ran the
+sign-off of revision 2 there (`make rev2-signoff SIGNOFF_FLAGS=--record`):
+`SIGNOFF PASS mlp_tile_rev2` with 28 checks passed: slack (setup +6.362 ps at
+SS, hold +6.138 ps), routing (no router violation) and drc clean, lvs, frozen
+with its 8 goals (162 cells added, 0 removed, 0 moved, 9 resized, 759 nets
+rerouted), bench, coverage, mutants, equivalence, gate-level simulation,
+electrical, clocks, power (64.31 mW) and IR drop. The four-state run, the scan
+chain trace and shift of its netlist and `make measure` with the Vt bars
+(RVT 80.8%, SLVT 1.2%) passed. The fix step's route ended with no router violation, and setup at
+SS went from -2.46 to +6.36 ps with the three swaps. The closed and leakage
+databases rebuilt in that run gave `SIGNOFF PASS` again with release 1.0's
+figures. The pending list is empty, and the `mlp_tile_rev2` rows of
+runs/signoff.csv come from this run. The revision 2 views were last built and
+read back on the database of run `rev2-regular` (SS, TT and FF, late and
+early, 68 ports compared at each corner, none failed, and both modes' SDC);
+they have not been rebuilt from the signed-off database. The release run
+(`make signoff` at one commit for all three configurations) and `make release`
+have not run for release 1.1. The closed and leakage databases were
 rebuilt from a clean clone and signed off again at commit `de68757` (run
 `clean-1.1`: `SIGNOFF PASS mlp_tile` and `SIGNOFF PASS mlp_tile_leakage`,
 setup +4.3 and +4.8 ps, hold +3.2 and +5.3 ps, the project's own checks
@@ -107,9 +105,7 @@ PASS` for `mlp_tile` at `0f9fef9` and for `mlp_tile_leakage` at
 
 Every figure is from run `clean-0f9fef9`. The SRAM figures rest on the
 macros' typical-only Liberty model and are estimates. The pending list
-([signoff/pending](signoff/pending)) has no row for the closed or the leakage
-database; it holds revision 2's corner-spacing misses of run `rev2-fix`, one
-row for each routing layer and each DRC rule with its count. [runs/README.rst](runs/README.rst)
+([signoff/pending](signoff/pending)) is empty. [runs/README.rst](runs/README.rst)
 holds the run table and records, and [doc/integration.rst](doc/integration.rst)
 the notes for the chip top.
 
@@ -140,13 +136,6 @@ the notes for the chip top.
   are therefore timed in the repair without those pins' parasitics. The
   sign-off reads the netlist and annotates them; the cause in the reader was not
   looked into further.
-- Run `rev2-fix` judged the held route of its 12 nets by the router's own
-  check with the router's default grid, which found one corner-spacing marker
-  where the sign-off command's routing check found 19 and its DRC 11. The
-  committed fix step (`7ac88e2`) routes those nets with every net regular
-  instead; a trial of it on the same database passed the sign-off command's
-  routing check alone (runs/rev2-eco, Trial `rev2-fix-regular`), but the
-  committed stage has not been run and signed off.
 - The revision 2 fix step's arrival query repeats the leakage stage's
   (`duplicates` lists the pair).
 - The revision 2 repair keeps the 20% slew margin only on the nets that the
