@@ -260,6 +260,9 @@ reset, so a read returns a value at most that old.
 While the core is in reset, the core's values read as 0 and STATUS bit 0 reads 1.
 After a register port reset, STATUS (bit 0 included), PASS_CYCLES and
 BATCH_COUNT read 0 until the first copy arrives, within three ``cfg_clk`` cycles.
+If the core was reset during a register port reset and has left reset by its
+end, the first copy takes up to seven cycles, and STATUS reads 1 in the second
+and third.
 
 Non-finite flags
 ~~~~~~~~~~~~~~~~
